@@ -1,0 +1,40 @@
+# Elver-FPC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 8
+export THREADS
+
+-include flow/flow.mk
+-include flow/top.mk
+
+.PHONY: help model-test cases bench lint early-tile early-top ci signoff
+
+help:
+	@echo "make ci          checks that CI runs (lock, design, bench, mutants, tile to global placement, early, floorplan)"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make tile-place  tile flow through detailed placement"
+	@echo "make top-place   top flow through detailed placement"
+	@echo "make signoff     every level from a clean checkout to GDS, then signoff"
+
+# Reference model
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases:
+	python3 model/gen_cases.py tests/cases
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module fpc_top $(shell python3 scripts/design_files.py designs/fpc_top.json)
+
+# Sign-off function checks
+bench:
+	signoff run signoff/fpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Early checks on each level
+early-tile: build/fpc_tile/3_place.odb
+	signoff run signoff/fpc_tile.toml --early build/fpc_tile/3_place.odb
+
+early-top: build/fpc_top/1_synth.v
+	signoff run signoff/fpc_top.toml --early build/fpc_top/1_synth.v

@@ -1,0 +1,25 @@
+{
+  "top": "fpc_top",
+  "files": ["rtl/fpc_pkg.sv", "rtl/fpc_clk_gate.sv", "rtl/fpc_tile*.sv", "rtl/fpc_sync.sv", "rtl/fpc_clk_mux.sv", "rtl/fpc_clk_tap.sv", "rtl/fpc_test_clock_ctrl.sv", "rtl/fpc_top*.sv", "rtl/fpc_result_merge.sv", "rtl/fpc_status.sv", "rtl/fpc_reset_ctrl.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fpc_tb",
+    "files": ["tb/fpc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fpc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/fpc_top.mk", "sdc": ["constraints/fpc_top_func.sdc"]},
+  "goal": {"figure": "bench_records_per_cycle", "claimed": 8.0},
+  "lineage": {"kind": "own", "documents": ["Test and Testability Techniques for Open Defects in RAM Address Decoders"]}
+}

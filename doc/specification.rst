@@ -1,0 +1,281 @@
+Elver-FPC specification
+=======================
+
+Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. It sorts the fails of each DUT channel into row, column, single-bit and region signatures, and gives a result word whenever a signature meets one of 16 programmed templates. It is built in ASAP7 at 900 MHz as eight placed copies of one hardened tile, one for each DUT channel, plus top logic, with no macros. The ports, word formats, registers and ordering rules are in the Elver-FPC interface document, which this specification does not repeat.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Instances
+     - Role
+   * - tile
+     - ``fpc_tile``
+     - 8
+     - ``u_tile_w0`` to ``u_tile_w3`` (tiles 0 to 3), ``u_tile_e0`` to ``u_tile_e3`` (tiles 4 to 7), index 0 at the south
+     - one DUT channel
+   * - top
+     - ``fpc_top``
+     - 1
+     -
+     - stream unpack, result merge, shape counters, clocks, reset and test control
+
+The tiles are identical. Nothing in a tile depends on its position, so the top inserts the tile index into each result word.
+
+Data flow
+---------
+
+The top registers each beat at the south edge and sends lanes j and j+4 up the spine to row j, where one spine register feeds the two tiles of the row. Each tile takes one record or configuration word every cycle and never stalls. Its results leave through a 16-entry queue, come back down the spine through one register for each row, and meet in a round-robin merge at the north end, followed by the output register.
+
+The record path inside a tile has five stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I (ingress)
+     - registers the lane, decodes a configuration word (which acts only at C)
+   * - M (match)
+     - compares bank and row with every row entry, bank and column with every column entry, and the full address with every single-bit entry, and does the same with every entry that U writes in the same cycle, so that each record sees the tables in stream order; picks free entries; registers one-hot hit and partner vectors
+   * - U (update)
+     - increments the saturating counter of each entry that the record hits, ORs the DQ mask, allocates, promotes and clears entries, and increments the record's histogram bin
+   * - C (classify)
+     - evaluates the 16 templates on every item the record moved, with partners, and tests and sets the reported bits
+   * - Q (queue)
+     - writes the result queue, whose head register drives the tile's result port
+
+Each entry has its own counter, so the select, increment and write-back of one entry sit in one cycle with no multiplexer in the loop, and the next record that hits the entry sees the new count. A configuration word that takes effect at C leaves every record ahead of it classified under the old settings.
+
+The background sweep runs beside the record path in a three-stage pipeline of its own. It visits every entry and bin, one a cycle, and recomputes condition bits. Its last stage tests and sets reported bits in the same cycle as C, and C wins a tie. The sweep drops an item that the record path touched while the sweep held it, so it never undoes a newer update.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A record that crosses a threshold passes ten registers on its way to the output: the input register, the row's spine register, I, M, U, C, Q, the result spine register, the merge buffer and the output register. Its result therefore leaves 10 cycles after its beat is taken, within the limit of 12, when the output is free.
+
+Every tile takes a record in every cycle while ``s_fail_tready`` is high, so the block sustains eight records a cycle, which is 7.2 G records/s at 900 MHz.
+
+Result flow control
+~~~~~~~~~~~~~~~~~~~
+
+A registered ready signal cannot cross the spine, because a word would be lost or repeated whenever ``m_result_tready`` changes while words are in flight. The result port of each tile therefore runs on credits. The merge holds a buffer of two words for each tile and returns one ``res_credit`` pulse for each word that it pops. A tile starts with two credits after reset, spends one for each word it sends and sends only while it holds one, so a buffer can never overflow.
+
+A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 10 free entries. After ``rec_hold`` rises, at most eight more records can still produce a result: six are between the top's input register and C (input register, spine register, I, M, U, C), and two more beats are taken before the registered ``s_fail_tready`` falls. The remaining two entries are margin. Each record gives at most one word. The sweep pauses while ``rec_hold`` is high, so it adds no word then.
+
+Tile tables and sizing
+----------------------
+
+``ENTRIES``, the number of entries in each of the row, column and single-bit tables, is the only sizing parameter. It is set in the package ``fpc_pkg`` and no instance overrides it. It was planned at 24, and may lie between 16 and 32. The choice and the cell counts that led to it are recorded in the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bits each
+     - Count at 24 entries
+     - Flops
+   * - single-bit entry
+     - valid 1, bank 4, row 16, column 12, count 8, mask 32, condition 16, reported 16
+     - 24
+     - 2,520
+   * - row entry
+     - valid 1, bank 4, row 16, count 8, mask 32, condition 16, reported 16
+     - 24
+     - 2,232
+   * - column entry
+     - valid 1, bank 4, column 12, count 8, mask 32, condition 16, reported 16
+     - 24
+     - 2,136
+   * - histogram bin
+     - count 8, condition 16, reported 16
+     - 64
+     - 2,560
+   * - template
+     - enable 1, class 3, width 6, threshold 8
+     - 16
+     - 288
+   * - result queue
+     - 64
+     - 16
+     - 1,024
+   * - bus register
+     - 1
+     - 264
+     - 264
+
+Together with about 700 pipeline and control flops, a tile holds about 11,700 flops at 24 entries. This is more than the plan's first estimate of 7,000, which left out the condition and reported bits.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.111 ns
+     - func
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 5 ns
+     - capture, shift
+   * - ``shift_ph0`` to ``shift_ph3``
+     - row taps (and the top tap for ``shift_ph0``), generated from ``scan_clk``
+     - 10 ns
+     - shift
+
+A root clock multiplexer at the center of the spine selects ``scan_clk`` while ``test_mode`` is high, else ``clk_core``. One balanced trunk carries the root clock to five taps, one at the center of each row and one for the top's own registers. Each tap holds a clock gate on the root clock, a clock gate on the inverted root clock, and an OR gate that joins them. The test enables of both tap gates are tied low, so that only the test clock controller opens them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Plain gate
+     - Inverse gate
+     - Tap clock
+   * - func
+     - open every cycle
+     - shut
+     - ``clk_core``
+   * - capture
+     - one pulse for each capture window
+     - shut
+     - ``scan_clk`` pulses
+   * - shift, rows 0 and 2 and the top
+     - high half of alternate ``scan_clk`` cycles
+     - shut
+     - ``shift_ph0``, ``shift_ph2``
+   * - shift, rows 1 and 3
+     - shut
+     - low half of alternate ``scan_clk`` cycles
+     - ``shift_ph1``, ``shift_ph3``
+
+The timer cannot see through the controller's registers that a gate is shut. The constraints of each mode therefore hold the output of each shut gate at 0 by case analysis. Without that, every register would also be timed against the opposite edge of the root clock, with half the period.
+
+At the tile level, the tile's one clock port ``clk`` is named ``clk_core`` in func, ``scan_clk`` in capture and ``shift_ph`` in shift.
+
+Functional clock gates use the kit's integrated clock gate behind the wrapper ``fpc_clk_gate``. They gate the table entries, bins, templates and queue entries, which are idle in most cycles. Their test enable is the internal shift enable.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about ``11,700 / 8``, or 1,460 flops each at 24 entries, and they set the shift time. The top's chains are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
+
+Chain ``8t + c`` is chain c of tile t, and chains 64 to 69 are the top's. A chain of tile t shifts on the phase of its row, which is t mod 4. The top's chains shift in slot 0 with row 0.
+
+Test clock controller
+~~~~~~~~~~~~~~~~~~~~~
+
+The test clock controller runs on the root clock and is not scanned. It is held in reset while ``test_mode`` is low, and in that state it opens every plain tap gate in every cycle, so the block runs on ``clk_core``. While ``test_mode`` is high it divides ``scan_clk`` into 10 ns shift cycles of two ``scan_clk`` cycles, slot 0 and slot 1, and drives ``scan_slot`` high during slot 0.
+
+The controller drives an internal shift enable to every scan flop, to every functional clock gate's test enable and to each tile's ``scan_en`` port. The ``scan_en`` pin only requests shifting. The shift enable rises before the first phase 0 pulse of a load and falls only after the last phase 3 pulse, before any capture pulse. So every row shifts with the enable high and captures with it low, even though the four rows pulse at different times.
+
+Tester protocol
+~~~~~~~~~~~~~~~
+
+The protocol is given in the test section of the integration notes, with the exact edges at which ``scan_en`` is sampled.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin. A two-flop synchronizer on the top's tap clock turns it into a synchronous reset. Its output drives the ``s_fail_tready`` register directly, and the top's datapath and the row reset registers, which carry the reset to the tiles, take it one stage later. So ``s_fail_tready`` is low in the cycle before any other register is reset. It rises only after every tile has left reset, so no port accepts a transfer while the logic behind it is in reset. Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset.
+
+The test clock controller is reset while ``test_mode`` is low. Its reset touches no functional state. A core reset during test mode resets the functional logic only when clock pulses reach it.
+
+Floorplan
+---------
+
+Block
+~~~~~
+
+The tiles sit in two columns of four with the spine between them. The west tiles are placed with their spine side to the east, and the east tiles are the same abstract placed with orientation MY. Fail records enter and results leave on each tile's spine-side edge.
+
+The spine carries the vertical nets of the records for the rows above any height and the results from the rows below it. Each row takes two lanes of 66 nets and returns two result ports of 65 nets plus the credit and hold lines, so any cut across the spine meets about 530 nets. M3, M5 and M7 give 27.8, 20.8 and 15.6 vertical tracks per um. At half of them for signals, the nets need 17 um, and the spine registers, the merge and the counters need room beside them, so the spine is 24 um wide.
+
+The channels between the tiles of a column are 8 um, within the limit of 10 um. They carry only the bus between adjacent tiles, which crosses on the tiles' own pins, and the scan and test nets toward the west edge.
+
+Tile
+~~~~
+
+Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The tile's core is therefore the scan netlist's cell area times 1.13, divided by 0.57, at an aspect of about 1:1.6. The first placed run corrects this estimate, and the outline follows the measured utilization.
+
+Inside the tile the data flows away from the spine side and back. The ingress and the result queue sit next to the spine-side pins. Each table's comparators and counters sit beside its entries, so that only the registered record, the hit and partner lines and the write data cross the tile from the spine side (about 250 nets rather than the 1,900 stored address bits). The template unit, sweep and configuration registers lie toward the outer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Window
+   * - ``rec_*``, ``rst_n``, ``scan_en``
+     - spine side
+     - lower half
+   * - ``res_*``, ``rec_hold``
+     - spine side
+     - upper half
+   * - ``clk``
+     - spine side
+     - mid-height
+   * - ``scan_in``, ``scan_out``
+     - spine side
+     - beside ``clk``
+   * - ``xbus_in``
+     - south
+     - outer 40% of the width
+   * - ``xbus_out``
+     - north
+     - outer 40% of the width, each bit directly above its ``xbus_in`` bit
+
+The bus register bank is held by a region at mid-height in the bus strip. The strip's placement density is lowered only as far as the bus needs, since the rest of the tile must then run denser.
+
+Power
+-----
+
+Bumps at 50 um pitch cover the block, VDD and VSS alternating, so each rail's bumps are 70.7 um apart and each bump feeds about 5,000 um\ :sup:`2`. They feed M8 and M9, which carry power only. The tile's grid is M1 and M2 rails with M5 and M6 straps and pins on M6. The top adds M7, M8 and M9 over the whole die and connects to the tiles' M6 pins.
+
+The limit of 3% per rail at 1.25 times the workload power is 2.4% at the workload power. It is shared as 0.4% in the tile and 2.0% in the top, because M9 is thin and the bump spacing dominates the top's drop. The top's IR analysis gives each bump as source points on the M9 straps under its pad footprint. Both workloads are analysed, the fail storm and scan shift with random load data.
+
+Layers and cells
+----------------
+
+Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power only. Flops and clock buffers are LVT. SLVT stays under 28% of the cells at each level and is used only where a path needs it.
+
+Timing budgets
+--------------
+
+Every constraint is checked at SS, 0.63 V, 100 C for setup, and at SS and FF for hold, with 5% OCV, in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``clk_core``
+     - 1.111 ns, setup uncertainty 30 ps, hold uncertainty 10 ps
+   * - ``scan_clk`` and the shift phases
+     - 5 ns and 10 ns, setup uncertainty 150 ps, hold uncertainty 10 ps
+   * - fail stream (``s_fail_*``)
+     - input and output delay 500 ps
+   * - results (``m_result_*``)
+     - input and output delay 445 ps
+   * - buses (``xbus_*``)
+     - input and output delay 555 ps
+   * - threshold to result
+     - 12 cycles
+   * - throughput
+     - 8 records a cycle, 7.2 G records/s
+   * - IR drop at workload power
+     - tile 0.4%, top 2.0%

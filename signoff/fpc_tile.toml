@@ -1,0 +1,37 @@
+# Tile sign-off
+include = "signoff/fpc_tile.limits.toml"
+design = "designs/fpc_tile.json"
+patience = 3
+
+[files]
+synth = "build/fpc_tile/1_synth.v"
+odb = "build/fpc_tile/6_final.odb"
+gds = "build/fpc_tile/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fpc_tile_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fpc_tile_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpc_tile_shift.sdc"]
+
+# Port budgets inside the block
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan inserted by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -38,3 +38,6 @@ early-tile: build/fpc_tile/3_place.odb
 
 early-top: build/fpc_top/1_synth.v
 	signoff run signoff/fpc_top.toml --early build/fpc_top/1_synth.v
+
+ci:
+	bash scripts/ci.sh

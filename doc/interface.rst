@@ -21,7 +21,7 @@ The block has one functional clock and one test clock.
      - 200 MHz (5 ns)
      - scan capture, and the source of the four shift phases, only while ``test_mode`` is high
 
-``rst_n`` is asserted low and may be asserted and released at any time with respect to ``clk_core``. It is synchronized inside the block. The block needs ``clk_core`` running while ``rst_n`` is low and for 8 cycles after it rises before the reset takes full effect and ends.
+``rst_n`` is asserted low and may be asserted and released at any time with respect to ``clk_core``. It is synchronized inside the block by two flops. ``clk_core`` must run while ``rst_n`` is low, for at least 8 cycles.
 
 Top ports
 ---------
@@ -260,13 +260,13 @@ Both promotions can happen for one record. A cleared single-bit entry loses its 
 Templates and results
 ---------------------
 
-The condition of template t on an item is true when the template is enabled, its class applies to the item (see the table of shape classes), the item is valid, the item's count is at or above the threshold, and, for entries, the DQ width is at or above the minimum width. The width is not tested on bins.
+The condition of template t on an item is true when the template is enabled, its class applies to the item (see the table of shape classes), the item is valid, the item's count is at or above the threshold, and, for entries, the DQ width is at or above the minimum width. A bin is valid while its count is not zero, and the width is not tested on bins.
 
-After each record, the tile tests every enabled template on the items that the record counted or allocated (its row entry, column entry, single-bit entry and bin). Template t fires on such an item when all of the following hold.
+After each record, the tile tests every enabled template on the items that the record counted or allocated (its row entry, column entry, single-bit entry and bin), against the reported bits as they stood before the record. Template t fires on such an item when all of the following hold.
 
 * Its condition on the item is true after the record.
 * The item's reported bit for t is clear.
-* For cross, sense amplifier and decoder open, at least one partner of the item also meets the condition after the record. A partner counted by the same record counts with its new values.
+* For cross, sense amplifier and decoder open, at least one partner of the item holds the condition. A partner counted by the same record counts with its new values. Any other partner counts by its stored condition bit, which is current except after a write of that template, until the sweep has visited the partner.
 
 Partners are the column entries of the same bank for a row entry (cross), the row entries of the same bank for a column entry (cross), the column entry of the same bank whose column differs only in bit 0 (sense amplifier), and the row entries of the same bank whose rows differ in exactly one bit (decoder open).
 
@@ -279,7 +279,7 @@ A template write clears the condition and reported bits of that template on ever
 The background sweep
 --------------------
 
-The sweep visits the single-bit entries, row entries, column entries and bins in turn, one item a cycle, ``3*ENTRIES + 64`` cycles a pass, and runs all the time. On each valid item it recomputes the condition bits from the current templates and fires every template whose condition is true, whose reported bit is clear and, for a two-entry shape, that has a partner whose stored condition bit is set. It then gives one sweep word.
+The sweep visits the single-bit entries, row entries, column entries and bins in turn, one item a cycle, ``3*ENTRIES + 64`` cycles a pass, and runs all the time. On each valid item it recomputes the condition bits from the current templates and fires every template whose condition is true, whose reported bit is clear and, for a two-entry shape, that has a partner whose stored condition bit is set. When any template fires, it gives one sweep word.
 
 The sweep never reports a shape that the record path has reported, and the record path never reports one that the sweep has reported. Where both would report one shape in the same cycle, the record path reports it. The sweep drops its item, without any effect, when a record counts, allocates or clears that item or a configuration word takes effect while the sweep is working on it, or when the record path gives a result word in the cycle in which the sweep would give its own. A dropped item is visited again in the next pass. The sweep pauses while the result queue is nearly full.
 
@@ -343,9 +343,9 @@ A status read gives eight status words, in counter order, with kind 7.
      - value
      - counter value
 
-The top counts every result word that leaves ``m_result_tdata``: class counter k by one for each word with class mask bit k set, and counter 7 by one for each overflow bit set. The counters are 32 bits wide and wrap. A status read copies all eight counters in the cycle that its beat leaves the top's input register. So when you read while no record is in flight and no word is waiting, the counts are those of every word that you have received. A counter clear acts in the same cycle, after any read in the same beat.
+The top counts every result word (kinds 0 to 4) that leaves ``m_result_tdata``: class counter k by one for each word with class mask bit k set, and counter 7 by one for each overflow bit set. Status words are not counted. The counters are 32 bits wide and wrap. A status read copies all eight counters in the cycle that its beat leaves the top's input register. So when you read while no record is in flight and no word is waiting, the counts are those of every word that you have received. A counter clear acts in the same cycle, after any read in the same beat.
 
-Up to two status reads can wait for the output. While two are waiting, ``s_fail_tready`` is low, so that no read is ever lost. Status words and result words share the output in an order that the block chooses, but the eight words of one read stay together and in order.
+Up to two status reads can wait for the output. A read waits from the cycle its beat is taken until its last word is on ``m_result_tdata``. While two are waiting, ``s_fail_tready`` is low, so that no read is ever lost. Status words and result words share the output in an order that the block chooses, but the eight words of one read stay together and in order.
 
 Ordering
 --------
@@ -383,7 +383,7 @@ The block has one reset domain for its functional logic, the core reset from ``r
    * - test controller reset (``test_mode`` low)
      - returns the controller to functional clocking with ``scan_slot`` low, shift off and no capture pending, and touches no functional state
 
-``s_fail_tready`` goes low one cycle before any other register is reset, so no beat is taken into a register that is being reset. It rises again only after every tile has left reset. The first beat that the block takes after a reset is processed normally. ``m_result_tvalid`` is low from the second cycle after ``rst_n`` falls.
+Counting the cycle that starts at the first rising edge of ``clk_core`` to see ``rst_n`` low as cycle 1, ``s_fail_tready`` is low from cycle 3 and ``m_result_tvalid`` from cycle 4, because of the two synchronizer stages. So ``s_fail_tready`` goes low one cycle before any other register is reset, and no beat is taken into a register that is being reset. It rises again only after every tile has left reset, within 9 cycles after ``rst_n`` rises. The first beat that the block takes after a reset is processed normally. The bus registers have no reset and keep passing the buses during a reset.
 
 A reset in mid-traffic loses the records and results in flight. No partial word leaves the block.
 

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, and rows SR-1 to SR-6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Pair shapes and blocks were found only by the sweep, so a record that completes a cross waits about 146 cycles for its result, against the limit of 12.
+     - high
+     - M registers partner vectors, each item keeps condition bits for each template, and C reports every shape the record completes.
+     - bench run ``latency``: cross, sense amplifier, decoder open and block each within 12 cycles
+   * - DR-02
+     - M's bypass caught only an exact address, so records (0,5,0) to (0,5,3) back to back left row 5 at count 3 with a stray single-bit entry.
+     - high
+     - M compares every entry that U writes in the same cycle with the same comparisons, and follows promotions.
+     - bench run ``directed``: back-to-back bursts on one row and one column, and a promotion racing a column hit
+   * - DR-03
+     - A crossing defined on the count alone never fires for a row that reaches the minimum DQ width after its count.
+     - high
+     - A template fires when its whole condition holds and its reported bit is clear.
+     - bench run ``directed``: width reached after the count
+   * - DR-04
+     - One reported bit for each shape class loses the second of two templates of one class.
+     - medium
+     - A reported bit for each item and template.
+     - bench run ``directed``: two row templates on one entry, each reported once
+   * - DR-05
+     - The sweep read a reported bit two stages before setting it, so a record and the sweep both reported one bin.
+     - medium
+     - The sweep tests and sets reported bits in its last stage, in the cycle of C, and C wins a tie.
+     - bench run ``config``: record and sweep meeting on one entry and one bin, with the shape counters checked
+   * - DR-06
+     - A registered ready across the spine repeats or loses words when ``m_result_tready`` changes.
+     - high
+     - Credit flow between the tiles and the merge, two words of buffer for each tile.
+     - bench run ``stalls``: random and burst stalls with every tile reporting
+   * - DR-07
+     - Every record incremented its bin, so one failing line also showed as blocks.
+     - medium
+     - A record increments its bin only while its row and column entries are below every enabled row and column threshold.
+     - bench run ``directed``: a failing row and a failing column give no block, a cluster does
+   * - DR-08
+     - Tap gates with their test enable on ``scan_en`` pass no shift phase.
+     - high
+     - The tap gates' test enables are tied low.
+     - staggered-shift simulation on the final netlist
+   * - DR-09
+     - The timer sees ``clk_core`` through each tap's idle gate and checks every path against the falling edge.
+     - medium
+     - Case analysis holds each tap's idle gate at 0 in every mode, with its reason.
+     - sign-off timing in every mode
+   * - DR-10
+     - Status reads were not throttled, so words were lost with ``m_result_tready`` low.
+     - medium
+     - The top counts waiting reads, and ``s_fail_tready`` falls while two wait.
+     - bench run ``status``: back-to-back reads with ``m_result_tready`` held low
+   * - DR-11
+     - ``s_fail_tready`` fell one cycle after reset, so a beat was taken into registers being reset.
+     - medium
+     - The synchronizer output drives the ``s_fail_tready`` register, and everything else takes reset one stage later.
+     - bench run ``reset``: core reset alone in mid-traffic, and an access in the first cycle after
+   * - DR-12
+     - A tile outline sized from the synthesized area routes at 62 to 78% utilization.
+     - high
+     - The core is the scan netlist's cell area times 1.13, divided by 0.57, corrected by the first placed run.
+     - the project's floorplan check on the placed tile
+   * - DR-13
+     - One IR source point for each bump reads about 3.3% drop in the top.
+     - medium
+     - The drop is split 0.4% to the tile and 2.0% to the top, and each bump is given as source points under its pad.
+     - IR at both levels for both workloads
+   * - DR-14
+     - Match logic beside the spine puts about 1,890 nets across one vertical cut.
+     - medium
+     - Each table's comparators and counters sit beside its entries.
+     - the tile's global-route congestion map
+   * - DR-15
+     - Chain lengths within 2% across all 70 chains cannot hold without added logic.
+     - medium
+     - The 2% is held at each level, and the specification states both lengths.
+     - the project's chain-length check at each level
+   * - DR-16
+     - Slot 0 carries a tile pair and the top, about 27% of the flops.
+     - low
+     - None, because each chain must stay in one clock group.
+     - shift-workload IR at the top
+   * - SR-1
+     - Shift cannot stop without a pulse reaching rows whose ``scan_en`` is already low, because the four phases follow each other with no gap.
+     - high
+     - The test clock controller drives an internal shift enable, which rises before the first phase 0 pulse and falls after the last phase 3 pulse.
+     - staggered-shift simulation on the final netlist, with a capture between loads
+   * - SR-2
+     - A column match on a single-bit entry that U clears by promotion moved the record into an unrelated row entry.
+     - high
+     - A match on an entry that U clears is dropped. A new row or column entry is hit only by the record's own address.
+     - bench run ``directed``: (R1,C1), then (R1,C2) and (R2,C1) back to back
+   * - SR-3
+     - A cross is missed when one record brings both of its entries to the threshold.
+     - high
+     - C tests partners after the record's update, including a partner moved by the same record.
+     - bench runs ``directed`` and ``latency``: one record at the intersection
+   * - SR-4
+     - The sweep can set the reported bit of a new entry that reused the slot.
+     - medium
+     - The sweep drops an item that a record counts, allocates or clears while the sweep holds it, or that a configuration word changes.
+     - bench run ``config``: a promoted entry's slot reused during a sweep
+   * - SR-5
+     - A rewritten template stays silent on items that reported under its old setting.
+     - medium
+     - A template write clears that template's condition and reported bits on every item.
+     - bench run ``config``: a rewritten template reports again
+   * - SR-6
+     - The scan ports run on divided clocks but the tester cannot see which ``scan_clk`` cycle is slot 0.
+     - medium
+     - The output ``scan_slot`` marks slot 0, and the scan ports are constrained against the phase of their row.
+     - sign-off timing in shift mode, and the staggered-shift simulation

@@ -1,0 +1,1159 @@
+#!/usr/bin/env python3
+# Elver-FPC testbench cases
+
+import argparse
+import copy
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import fpc_model as fm  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+
+# case line ops, shared with the testbench
+OP_BEAT = 0x01
+OP_IDLE = 0x02
+OP_DRAIN = 0x03
+OP_RESET = 0x04
+OP_JUNK = 0x05
+OP_TEST_MODE = 0x06
+OP_READY = 0x07
+OP_GAP = 0x08
+OP_KEY_MODE = 0x09
+OP_RACE = 0x0A
+OP_RACE_RECORD = 0x0B
+OP_MEASURE = 0x0C
+OP_END = 0x0D
+OP_SCAN = 0x0E
+OP_HEADER = 0x0F
+
+# m_result_tready patterns
+READY_ALWAYS = 0
+READY_RANDOM = 1
+READY_BURST = 2
+READY_LOW = 3
+
+# figures that a run prints
+FLAG_LATENCY_FIGURE = 1
+FLAG_WORKLOAD_FIGURE = 2
+
+# a case line is op, arg, tuser and lanes, an expected line a word or a shape
+LINE_BITS = 560
+TYPE_WORD = 1
+TYPE_KEY = 2
+
+
+def item_code(item):
+    kind, bank, row, column = fm.item_fields(item)
+    return kind << 32 | bank << 28 | row << 12 | column
+
+
+class Case:
+    def __init__(self, name, entries, seed=1, flags=0):
+        self.name = name
+        self.entries = entries
+        self.period = 3 * entries + 64
+        self.rng = random.Random(seed * 7919 + sum(map(ord, name)))
+        self.flags = flags
+        self.block = fm.Block(entries)
+        self.lines = []
+        self.words = []
+        self.keys = []
+        self.per_tile = [0] * fm.TILES
+        self.key_mode = 0
+        self.dirty = [dict() for _ in range(fm.TILES)]
+        self.pending = {}
+        self.counters_exact = True
+        self.estimate = 0
+        self.status_reads = 0
+        self.confirmed = (0, 0)
+        self.uncertain = 0
+        self.in_flight = []
+
+    # stimulus lines
+
+    def line(self, op, arg=0, tuser=0, data=0):
+        self.lines.append((op, arg, tuser, data))
+        return len(self.lines) - 1
+
+    def garbage(self):
+        return self.rng.getrandbits(64)
+
+    def lanes_for(self, words):
+        return [words[j] if j in words else self.garbage() for j in range(fm.TILES)]
+
+    # expected results
+
+    def add_word(self, word):
+        tile = fm.decode_word(word)["tile"]
+        self.words.append((TYPE_WORD, word))
+        self.per_tile[tile] += 1
+        self.in_flight.append(word)
+
+    def add_key(self, tile, shape, release):
+        index = len(self.keys)
+        self.keys.append({
+            "tile": tile, "template": shape.template, "class": shape.shape,
+            "items": list(shape.items), "optional": shape.optional, "release": release,
+            "dead": False,
+        })
+        return index
+
+    def claim_key(self, tile, shape, release):
+        """Make a shape mandatory, reusing the optional key of a template write."""
+        self.counters_exact = False
+        found = None
+        for item in shape.items:
+            index = self.pending.pop((tile, shape.template, item), None)
+            if index is None:
+                continue
+            if found is None:
+                found = index
+                key = self.keys[index]
+                key["optional"] = False
+                key["items"] = list(shape.items)
+            else:
+                self.keys[index]["dead"] = True
+        if found is None:
+            self.add_key(tile, shape, release)
+
+    # beats
+
+    def beat(self, tuser, lanes, mark=None, op=OP_BEAT, arg=0):
+        config = tuser >> 8 & 1
+        if not config:
+            for j in range(fm.TILES):
+                if tuser >> j & 1 and self.dirty[j] and not self.key_mode >> j & 1:
+                    raise ValueError(f"{self.name}: record to tile {j} before the sweep settled")
+                if tuser >> j & 1 and self.key_mode >> j & 1:
+                    for t in self.dirty[j]:
+                        if self.block.tiles[j].templates[t].shape in fm.PAIR_CLASSES:
+                            raise ValueError(f"{self.name}: pair template {t} unsettled in key mode")
+        if mark is not None:
+            arg |= 1 | (mark[0] & 7) << 8 | (mark[1] & 0xFF) << 16
+        data = 0
+        for j in range(fm.TILES):
+            data |= (lanes[j] & (1 << 64) - 1) << (64 * j)
+        index = self.line(op, arg, tuser, data)
+        self.estimate += 1
+
+        if config:
+            for j in range(fm.TILES):
+                if tuser >> j & 1 and lanes[j] >> 60 & 0xF == fm.OP_TEMPLATE:
+                    t = lanes[j] >> 56 & 0xF
+                    if t in self.dirty[j]:
+                        raise ValueError(f"{self.name}: template {t} of tile {j} rewritten unsettled")
+                if tuser >> j & 1 and lanes[j] >> 60 & 0xF == fm.OP_TABLE_CLEAR:
+                    self.dirty[j] = {}
+                    for key in [k for k in self.pending if k[0] == j]:
+                        del self.pending[key]
+
+        if config and self.in_flight:
+            for j in range(fm.TILES):
+                if tuser >> j & 1 and lanes[j] >> 60 & 0xF == fm.OP_COUNTER_CLEAR:
+                    self.counters_exact = False
+        results, status = self.block.beat(tuser, lanes)
+        if status is not None:
+            self.status_reads += 1
+
+        if config:
+            for j in range(fm.TILES):
+                if tuser >> j & 1 and lanes[j] >> 60 & 0xF == fm.OP_TEMPLATE:
+                    t = lanes[j] >> 56 & 0xF
+                    tile = self.block.tiles[j]
+                    if tile.unsettled(t):
+                        self.dirty[j][t] = index
+                        self.counters_exact = False
+                    for shape_t, item in tile.fireable():
+                        if shape_t != t:
+                            continue
+                        shape = fm.Fired(t, tile.templates[t].shape, [item.key()], optional=True)
+                        self.pending[(j, t, item.key())] = self.add_key(j, shape, index)
+
+        for tile, word, fired in results:
+            if self.key_mode >> tile & 1:
+                if fm.decode_word(word)["overflow"]:
+                    raise ValueError(f"{self.name}: overflow in key mode")
+                for shape in fired:
+                    self.claim_key(tile, shape, index)
+            else:
+                self.add_word(word)
+        return results
+
+    def records(self, records, mark=None):
+        tuser = 0
+        words = {}
+        for j, (bank, row, column, dq) in records.items():
+            tuser |= 1 << j
+            words[j] = fm.record_lane(bank, row, column, dq)
+        return self.beat(tuser, self.lanes_for(words), mark)
+
+    def config(self, words, mark=None):
+        """Configuration beat, with noise in the bits that no op names."""
+        tuser = 1 << 8
+        noisy = {}
+        for j, word in words.items():
+            tuser |= 1 << j
+            if word >> 60 & 0xF == fm.OP_TEMPLATE:
+                noisy[j] = word | self.rng.getrandbits(38) << 14
+            else:
+                noisy[j] = word | self.rng.getrandbits(60)
+        return self.beat(tuser, self.lanes_for(noisy), mark)
+
+    def template(self, tiles, index, enable, shape, threshold, width=0):
+        word = fm.template_lane(index, enable, shape, threshold, width)
+        return self.config({j: word for j in tiles})
+
+    def table_clear(self, tiles):
+        return self.config({j: fm.op_lane(fm.OP_TABLE_CLEAR) for j in tiles})
+
+    def status(self, clear=False, lane=7, extra=None):
+        self.drain()
+        words = {lane: fm.op_lane(fm.OP_STATUS_READ)}
+        if clear:
+            words[(lane + 1) % fm.TILES] = fm.op_lane(fm.OP_COUNTER_CLEAR)
+        if extra:
+            words.update(extra)
+        result = self.config(words)
+        if clear and not self.in_flight:
+            self.counters_exact = True
+        return result
+
+    def counter_clear(self, lane=0):
+        self.drain()
+        result = self.config({lane: fm.op_lane(fm.OP_COUNTER_CLEAR)})
+        self.counters_exact = True
+        return result
+
+    # control lines
+
+    def idle(self, cycles):
+        self.line(OP_IDLE, cycles)
+        self.estimate += cycles
+
+    def drain_data(self):
+        for word in self.in_flight:
+            self.block.count(word)
+        self.in_flight = []
+        data = 0
+        for j in range(fm.TILES):
+            data |= (self.per_tile[j] & 0xFFFF) << (16 * j)
+        if self.counters_exact:
+            for k in range(8):
+                data |= self.block.counters[k] << (144 + 32 * k)
+            data |= 1 << 400
+        return data
+
+    def drain(self, quiet=16):
+        self.line(OP_DRAIN, quiet, 0, self.drain_data())
+        self.confirmed = (len(self.words), self.status_reads)
+        self.estimate += quiet + 40
+
+    def settle(self, quiet=16):
+        index = len(self.lines)
+        for j in range(fm.TILES):
+            tile = self.block.tiles[j]
+            for shape in tile.settle():
+                self.claim_key(j, shape, index)
+            self.dirty[j] = {}
+        self.pending = {}
+        self.line(OP_DRAIN, quiet | 1 << 23, 0, self.drain_data())
+        self.confirmed = (len(self.words), self.status_reads)
+        self.estimate += 3 * self.period + quiet + 100
+
+    def ready(self, mode, high=50, low=0, every=0, cycles=0):
+        """Set the m_result_tready pattern, for a number of cycles or until the next change."""
+        self.line(OP_READY, mode | (high & 0xFF) << 4, 0, low | every << 16 | cycles << 32)
+
+    def gap(self, percent):
+        self.line(OP_GAP, percent)
+
+    def keys_for(self, mask):
+        self.key_mode = mask
+        self.line(OP_KEY_MODE, mask)
+
+    def measure(self, start):
+        self.line(OP_MEASURE, 1 if start else 0)
+
+    def core_reset(self, hold, offset_ps, junk):
+        data = 0
+        for j in range(fm.TILES):
+            data |= (self.per_tile[j] & 0xFFFF) << (16 * j)
+        self.line(OP_RESET, (hold & 0xFF) | (offset_ps & 0x3FF) << 8, 0, data)
+        tuser = 0
+        words = {}
+        for j, (bank, row, column, dq) in junk.items():
+            tuser |= 1 << j
+            words[j] = fm.record_lane(bank, row, column, dq)
+        lanes = self.lanes_for(words)
+        lane_data = 0
+        for j in range(fm.TILES):
+            lane_data |= lanes[j] << (64 * j)
+        self.line(OP_JUNK, 0, tuser, lane_data)
+        words, reads = self.confirmed
+        self.uncertain += len(self.words) - words + 8 * (self.status_reads - reads)
+        self.confirmed = (len(self.words), self.status_reads)
+        self.block.reset()
+        self.in_flight = []
+        self.key_mode = 0
+        self.dirty = [dict() for _ in range(fm.TILES)]
+        self.pending = {}
+        self.counters_exact = True
+        self.estimate += hold + 40
+
+    def test_mode(self, cycles):
+        self.line(OP_TEST_MODE, cycles)
+        self.estimate += cycles + 4
+
+    def race(self, guard=16):
+        self.line(OP_RACE, guard << 8)
+
+    def race_record(self, tile, record, kind, offset):
+        bank, row, column, dq = record
+        words = {tile: fm.record_lane(bank, row, column, dq)}
+        self.beat(1 << tile, self.lanes_for(words), op=OP_RACE_RECORD,
+                  arg=(kind & 0xF) << 4 | (offset & 0xFF) << 8)
+        self.estimate += self.period
+
+    def end(self, scan_cycles=0):
+        self.status()
+        self.drain(quiet=self.period + 32)
+        if scan_cycles:
+            self.line(OP_SCAN, scan_cycles)
+            self.estimate += 10 * scan_cycles
+        self.line(OP_END)
+
+    # output
+
+    def write(self, folder):
+        folder = Path(folder)
+        watchdog = 4 * self.estimate + 3 * len(self.words) + 4000
+        minimum = len(self.words) + sum(1 for k in self.keys if not k["optional"] and not k["dead"])
+        minimum += 8 * self.status_reads - self.uncertain
+        header = (len(self.lines) + 1) | len(self.words + self.keys) << 32 | watchdog << 64
+        header |= self.entries << 96 | self.period << 112 | minimum << 128
+        lines = [(OP_HEADER, self.flags, 0, header)] + self.lines
+        with open(folder / f"{self.name}.stim.hex", "w") as stim:
+            stim.write(f"// generated by {GENERATOR}, do not edit\n")
+            for op, arg, tuser, data in lines:
+                value = op << 552 | (arg & 0xFFFFFF) << 528 | (tuser & 0xFFFF) << 512 | data
+                stim.write(f"{value:0{LINE_BITS // 4}x}\n")
+        with open(folder / f"{self.name}.expect.hex", "w") as expect:
+            expect.write(f"// generated by {GENERATOR}, do not edit\n")
+            for kind, word in self.words:
+                expect.write(f"{TYPE_WORD << 124 | word:032x}\n")
+            for key in self.keys:
+                value = 0 if key["dead"] else TYPE_KEY << 124
+                value |= (1 if key["optional"] else 0) << 123 | key["tile"] << 120
+                value |= key["template"] << 116 | key["class"] << 113 | key["release"] + 1 << 93
+                value |= item_code(key["items"][0]) << 57
+                if len(key["items"]) > 1:
+                    value |= item_code(key["items"][1]) << 21
+                expect.write(f"{value:032x}\n")
+        return len(self.lines), len(self.words), len(self.keys), watchdog
+
+
+# address helpers
+
+def column_in_bin(bin_column, offset):
+    return bin_column << 9 | offset & 0x1FF
+
+
+def row_in_bin(bin_row, offset):
+    return bin_row << 13 | offset & 0x1FFF
+
+
+def dq_bits(rng, count=1):
+    value = 0
+    for _ in range(count):
+        value |= 1 << rng.randrange(32)
+    return value
+
+
+def all_tiles():
+    return range(fm.TILES)
+
+
+# observer templates make every count step of rows and columns visible
+
+def observers(case, tiles):
+    case.template(tiles, 0, True, fm.SINGLE, 1)
+    for step, threshold in enumerate((2, 3, 4, 5, 6)):
+        case.template(tiles, 1 + step, True, fm.ROW, threshold)
+        case.template(tiles, 6 + step, True, fm.COLUMN, threshold)
+    if any(case.dirty[j] for j in tiles):
+        case.settle()
+
+
+def build_workload(entries):
+    case = Case("workload", entries, flags=FLAG_WORKLOAD_FIGURE)
+    rng = case.rng
+    rows = {}
+    columns = {}
+
+    # line entries per tile
+    for j in all_tiles():
+        base_row = 0x0400 + 0x1000 * j
+        rows[j] = []
+        for i in range(entries):
+            bank = i % 4
+            row = base_row + 5 * i
+            if i % 6 == 5:
+                row = rows[j][i - 1][1] ^ 0x0008
+            rows[j].append((bank, row))
+        columns[j] = []
+        for i in range(entries):
+            bank = i % 4
+            column = 0x040 + 0x60 * i
+            if i % 5 == 4:
+                column = columns[j][i - 1][1] ^ 1
+                bank = columns[j][i - 1][0]
+            columns[j].append((bank, column))
+
+    case.template(all_tiles(), 0, True, fm.SINGLE, 3)
+    case.template(all_tiles(), 1, True, fm.ROW, 40, 2)
+    case.template(all_tiles(), 2, True, fm.COLUMN, 40, 2)
+    case.template(all_tiles(), 3, True, fm.CROSS, 60)
+    case.template(all_tiles(), 4, True, fm.SENSE_AMP, 50)
+    case.template(all_tiles(), 5, True, fm.BLOCK, 120)
+    case.template(all_tiles(), 6, True, fm.DECODER, 70, 3)
+    case.template(all_tiles(), 7, True, fm.ROW, 200, 6)
+
+    # allocate by promotion
+    for i in range(entries):
+        for step in range(2):
+            records = {}
+            for j in all_tiles():
+                bank, row = rows[j][i]
+                records[j] = (bank, row, 0xF00 + 2 * i + step + 64 * j % 128, dq_bits(rng))
+            case.records(records)
+    for i in range(entries):
+        for step in range(2):
+            records = {}
+            for j in all_tiles():
+                bank, column = columns[j][i]
+                records[j] = (bank, 0xE000 + 16 * i + step + 0x100 * j, column, dq_bits(rng))
+            case.records(records)
+
+    # fail storm
+    weights = [1.0 / (1 + i % 8) for i in range(entries)]
+    case.measure(True)
+    for cycle in range(2400):
+        records = {}
+        for j in all_tiles():
+            pick = rng.random()
+            if pick < 0.45:
+                bank, row = rng.choices(rows[j], weights)[0]
+                column = rng.randrange(0x1000)
+            elif pick < 0.9:
+                bank, column = rng.choices(columns[j], weights)[0]
+                row = rng.randrange(0x10000)
+            else:
+                bank = rng.randrange(16)
+                row = rng.randrange(0x10000)
+                column = rng.randrange(0x1000)
+            records[j] = (bank, row, column, dq_bits(rng, rng.randrange(1, 4)))
+        case.records(records)
+    case.measure(False)
+    case.end()
+    return case
+
+
+def build_latency(entries):
+    case = Case("latency", entries, flags=FLAG_LATENCY_FIGURE)
+
+    def crossing(tile, setup, last, shape):
+        for record in setup:
+            case.records({tile: record})
+        case.drain()
+        case.records({tile: last}, mark=(tile, shape))
+        case.drain()
+
+    # single bit at threshold 3
+    case.template([0], 0, True, fm.SINGLE, 3)
+    crossing(0, [(1, 0x0101, 0x011, 1), (1, 0x0101, 0x011, 2)], (1, 0x0101, 0x011, 4), fm.SINGLE)
+
+    # row at threshold 4
+    case.template([1], 0, True, fm.ROW, 4)
+    setup = [(2, 0x2222, 0x100 + k, 1 << k) for k in range(3)]
+    crossing(1, setup, (2, 0x2222, 0x180, 8), fm.ROW)
+
+    # column at threshold 4
+    case.template([2], 0, True, fm.COLUMN, 4)
+    setup = [(3, 0x3000 + k, 0x333, 1 << k) for k in range(3)]
+    crossing(2, setup, (3, 0x3100, 0x333, 8), fm.COLUMN)
+
+    # cross, column completes it
+    case.template([3], 0, True, fm.CROSS, 3)
+    setup = [(4, 0x4444, 0x010 + k, 1) for k in range(3)]
+    setup += [(4, 0x5000 + k, 0x444, 2) for k in range(2)]
+    crossing(3, setup, (4, 0x6000, 0x444, 4), fm.CROSS)
+
+    # sense amplifier
+    case.template([4], 0, True, fm.SENSE_AMP, 3)
+    setup = [(5, 0x0500 + k, 0x2A4, 1) for k in range(3)]
+    setup += [(5, 0x0600 + k, 0x2A5, 1) for k in range(2)]
+    crossing(4, setup, (5, 0x0700, 0x2A5, 2), fm.SENSE_AMP)
+
+    # block, spread so no line stops the bin
+    case.template([5], 0, True, fm.BLOCK, 6)
+    setup = [(6, row_in_bin(3, 16 * k), column_in_bin(5, 8 * k), 1) for k in range(5)]
+    crossing(5, setup, (6, row_in_bin(3, 0x100), column_in_bin(5, 0x100), 1), fm.BLOCK)
+
+    # decoder open, rows differ in bit 9
+    case.template([6], 0, True, fm.DECODER, 3)
+    setup = [(7, 0x1200, 0x020 + k, 1) for k in range(3)]
+    setup += [(7, 0x1000, 0x040 + k, 1) for k in range(2)]
+    crossing(6, setup, (7, 0x1000, 0x060, 1), fm.DECODER)
+
+    # cross completed at the intersection by one record
+    case.template([7], 0, True, fm.CROSS, 3)
+    setup = [(0, 0x7777, 0x001 + k, 1) for k in range(2)]
+    setup += [(0, 0x7000 + k, 0x777, 1) for k in range(2)]
+    crossing(7, setup, (0, 0x7777, 0x777, 1), fm.CROSS)
+
+    # the same crossings in the west and east columns at once
+    case.table_clear(all_tiles())
+    case.template(all_tiles(), 0, True, fm.ROW, 3)
+    for k in range(2):
+        case.records({j: (j, 0x0A00 + j, 0x010 + k, 1) for j in all_tiles()})
+    case.drain()
+    case.records({j: (j, 0x0A00 + j, 0x020, 1) for j in all_tiles()})
+    case.drain()
+    case.end()
+    return case
+
+
+def build_directed(entries):
+    case = Case("directed", entries)
+    observers(case, all_tiles())
+
+    # back-to-back row and column bursts
+    case.records({0: (0, 5, 0, 1), 1: (0, 0, 7, 1)})
+    for step in range(1, 4):
+        case.records({0: (0, 5, step, 1 << step), 1: (0, step, 7, 1 << step)})
+    case.drain()
+
+    # the same bursts with idle cycles between
+    case.table_clear([0, 1])
+    for step in range(4):
+        case.records({0: (0, 5, step, 1 << step), 1: (0, step, 7, 1 << step)})
+        case.idle(3)
+    case.drain()
+
+    # single bit then row and column neighbours, back to back and spaced
+    case.records({2: (1, 0x0100, 0x010, 1), 3: (1, 0x0100, 0x010, 1)})
+    case.records({2: (1, 0x0100, 0x020, 2)})
+    case.records({2: (1, 0x0200, 0x010, 4)})
+    case.idle(1)
+    case.records({3: (1, 0x0100, 0x020, 2)})
+    case.idle(1)
+    case.records({3: (1, 0x0200, 0x010, 4)})
+    case.drain()
+
+    # promotion racing a column hit
+    case.records({4: (2, 0x0010, 0x070, 1)})
+    case.records({4: (2, 0x0011, 0x070, 1)})
+    case.records({4: (2, 0x0090, 0x030, 1)})
+    case.records({4: (2, 0x0090, 0x070, 2)})
+    case.records({4: (2, 0x0090, 0x030, 4)})
+    case.records({4: (2, 0x0090, 0x031, 8)})
+    case.drain()
+
+    # both promotions by one record
+    case.records({5: (3, 0x0301, 0x0C1, 1), 6: (3, 0x0301, 0x0C1, 1)})
+    case.records({5: (3, 0x0302, 0x0C2, 1), 6: (3, 0x0302, 0x0C2, 1)})
+    case.records({5: (3, 0x0301, 0x0C2, 2)})
+    case.records({5: (3, 0x0301, 0x0C1, 4), 6: (3, 0x0301, 0x0C2, 2)})
+    case.records({5: (3, 0x0302, 0x0C2, 8)})
+    case.drain()
+
+    # single bit counted three times, then a row neighbour
+    case.records({7: (4, 0x0444, 0x044, 1)})
+    case.records({7: (4, 0x0444, 0x044, 1)})
+    case.records({7: (4, 0x0444, 0x044, 2)})
+    case.records({7: (4, 0x0444, 0x045, 2)})
+    case.records({7: (4, 0x0444, 0x046, 2)})
+    case.drain()
+    case.status()
+
+    # width reached after the count
+    case.table_clear(all_tiles())
+    for t in range(16):
+        case.template(all_tiles(), t, False, fm.NONE, 0)
+    case.template([0, 1], 0, True, fm.ROW, 8, 2)
+    case.template([0, 1], 1, True, fm.COLUMN, 8, 2)
+    for step in range(8):
+        case.records({0: (5, 0x5555, 0x100 + step, 1), 1: (5, 0x0100 + step, 0x555, 1)})
+    case.drain()
+    case.records({0: (5, 0x5555, 0x110, 2), 1: (5, 0x0200, 0x555, 1)})
+    case.records({0: (5, 0x5555, 0x111, 2), 1: (5, 0x0201, 0x555, 4)})
+    case.drain()
+
+    # two templates of one class on one entry
+    case.template([2, 3], 2, True, fm.ROW, 4)
+    case.template([2, 3], 3, True, fm.ROW, 8)
+    case.template([2, 3], 4, True, fm.CROSS, 3)
+    case.template([2, 3], 5, True, fm.CROSS, 6)
+    for step in range(10):
+        case.records({2: (6, 0x0660, 0x200 + step, 1), 3: (6, 0x0661 + step, 0x266, 1)})
+    case.records({2: (6, 0x0700, 0x2FF, 1), 3: (6, 0x0770, 0x3FF, 1)})
+    for step in range(7):
+        case.records({2: (6, 0x0701 + step, 0x2FF, 1), 3: (6, 0x0770, 0x300 + step, 1)})
+    case.drain()
+
+    # a failing row and a failing column give no block, a cluster does
+    case.template([4, 5, 6], 6, True, fm.ROW, 8)
+    case.template([4, 5, 6], 7, True, fm.COLUMN, 8)
+    case.template([4, 5, 6], 8, True, fm.BLOCK, 16)
+    for step in range(64):
+        case.records({4: (7, 0x2345, 64 * step, 1), 5: (7, 1024 * step, 0x345, 1)})
+    case.drain()
+    for r in range(4):
+        for c in range(4):
+            case.records({6: (7, row_in_bin(2, 40 + r), column_in_bin(6, 20 + c), 1)})
+    case.drain()
+    case.end()
+    return case
+
+
+def build_sweep(entries):
+    case = Case("sweep", entries)
+
+    # record path latency for the race
+    case.template([0], 15, True, fm.SINGLE, 1)
+    case.records({0: (0, 0xFFF0, 0xFF0, 1)}, mark=(0, fm.SINGLE))
+    case.drain()
+
+    # bins of tile 2 at count 3
+    tile = 2
+    bins = [4 * k + 1 for k in range(16)]
+    lines = {}
+    for number, k in enumerate(bins):
+        lines[k] = (number % 4, row_in_bin(k >> 3, 0x40 + number))
+        for step in range(3):
+            bank, row = lines[k]
+            case.records({tile: (bank, row, column_in_bin(k & 7, 0x10 + step), 1)})
+    case.drain()
+
+    # calibrate the sweep phase on the bins
+    case.template([tile], 0, True, fm.BLOCK, 3)
+    case.settle()
+
+    # block template written while records hit the bins
+    case.keys_for(1 << tile)
+    case.template([tile], 1, True, fm.BLOCK, 3)
+    case.race()
+    for number, k in enumerate(bins):
+        bank, row = lines[k]
+        case.race_record(tile, (bank, row, column_in_bin(k & 7, 0x80), 2), fm.KIND_BIN, number // 2 - 2)
+    case.settle()
+    case.keys_for(0)
+    case.status()
+
+    # rows of tile 5 at count 3
+    tile = 5
+    rows = [(k % 4, 0x0800 + 0x11 * k) for k in range(16)]
+    for bank, row in rows:
+        for step in range(3):
+            case.records({tile: (bank, row, 0x500 + 3 * rows.index((bank, row)) + step, 1)})
+    case.drain()
+    case.template([tile], 0, True, fm.ROW, 3)
+    case.settle()
+    case.keys_for(1 << tile)
+    case.template([tile], 1, True, fm.ROW, 3)
+    case.race()
+    for number, (bank, row) in enumerate(rows):
+        case.race_record(tile, (bank, row, 0x600 + number, 4), fm.KIND_ROW, number // 2 - 2)
+    case.settle()
+    case.keys_for(0)
+    case.status()
+
+    # single bit made true by a write, reported, then promoted and its slot reused
+    tile = 6
+    case.records({tile: (1, 0x0610, 0x061, 1)})
+    case.records({tile: (1, 0x0610, 0x061, 1)})
+    case.records({tile: (1, 0x0620, 0x062, 1)})
+    case.drain()
+    case.template([tile], 0, True, fm.SINGLE, 2)
+    case.settle()
+    case.records({tile: (1, 0x0610, 0x063, 2)})
+    case.records({tile: (1, 0x0630, 0x064, 1)})
+    case.records({tile: (1, 0x0630, 0x064, 1)})
+    case.drain()
+
+    # the same with the promotion right behind the write
+    tile = 7
+    case.records({tile: (1, 0x0710, 0x071, 1)})
+    case.records({tile: (1, 0x0710, 0x071, 1)})
+    case.drain()
+    case.keys_for(1 << tile)
+    case.template([tile], 0, True, fm.SINGLE, 2)
+    case.records({tile: (1, 0x0710, 0x073, 2)})
+    case.records({tile: (1, 0x0730, 0x074, 1)})
+    case.records({tile: (1, 0x0730, 0x074, 1)})
+    case.settle()
+    case.keys_for(0)
+
+    # rewrite reports again, single, row, column, bin and a pair
+    tile = 3
+    case.template([tile], 0, True, fm.SINGLE, 2)
+    case.template([tile], 1, True, fm.ROW, 3)
+    case.template([tile], 2, True, fm.COLUMN, 3)
+    case.template([tile], 3, True, fm.SENSE_AMP, 3)
+    case.template([tile], 4, True, fm.BLOCK, 4)
+    case.records({tile: (2, 0x0300, 0x030, 1)})
+    case.records({tile: (2, 0x0300, 0x030, 1)})
+    for step in range(3):
+        case.records({tile: (2, 0x0333, 0x100 + step, 1)})
+    for step in range(3):
+        case.records({tile: (2, 0x0340 + step, 0x2A0, 1)})
+    for step in range(3):
+        case.records({tile: (2, 0x0350 + step, 0x2A1, 1)})
+    case.drain()
+    for index, shape, threshold in ((0, fm.SINGLE, 2), (1, fm.ROW, 3), (2, fm.COLUMN, 3),
+                                    (3, fm.SENSE_AMP, 3), (4, fm.BLOCK, 4)):
+        case.template([tile], index, True, shape, threshold)
+    case.settle()
+
+    # lower a threshold, then raise it again above every count
+    case.template([tile], 1, True, fm.ROW, 2)
+    case.settle()
+    case.template([tile], 1, True, fm.ROW, 9)
+    case.settle()
+    case.records({tile: (2, 0x0333, 0x110, 1)})
+    case.drain()
+    case.end()
+    return case
+
+
+def build_config(entries):
+    case = Case("config", entries)
+    rng = case.rng
+    pool = [(b, 0x1000 + 0x10 * r, 0x100 + 0x10 * c) for b in range(2) for r in range(4) for c in range(4)]
+
+    def storm_beat():
+        records = {}
+        for j in all_tiles():
+            bank, row, column = rng.choice(pool)
+            records[j] = (bank, row, column, dq_bits(rng))
+        return records
+
+    # templates written between back-to-back records
+    case.template(all_tiles(), 0, True, fm.ROW, 6)
+    for _ in range(12):
+        case.records(storm_beat())
+    threshold = 20
+    for step in range(6):
+        for j in all_tiles():
+            rows = [e.count for e in case.block.tiles[j].rows if e is not None]
+            columns = [e.count for e in case.block.tiles[j].columns if e is not None]
+            threshold = max(threshold, max(rows + columns + [0]) + 1)
+        case.template(all_tiles(), 1 + step % 3, True, (fm.ROW, fm.COLUMN, fm.CROSS)[step % 3],
+                      threshold + step)
+        for _ in range(4):
+            case.records(storm_beat())
+    case.drain()
+
+    # table clear between back-to-back records
+    for step in range(4):
+        case.table_clear([j for j in all_tiles() if (j + step) % 2 == 0])
+        case.records(storm_beat())
+        case.records(storm_beat())
+    case.drain()
+
+    # different ops in one beat, unflagged lanes carry ops that must do nothing
+    case.table_clear(all_tiles())
+    words = {0: fm.template_lane(9, True, fm.SINGLE, 1), 1: fm.op_lane(fm.OP_TABLE_CLEAR),
+             2: fm.op_lane(0), 3: fm.op_lane(5), 4: fm.op_lane(15),
+             5: fm.template_lane(9, True, fm.SINGLE, 1)}
+    tuser = 1 << 8 | 0b00111111
+    lanes = case.lanes_for(words)
+    lanes[6] = fm.op_lane(fm.OP_TABLE_CLEAR)
+    lanes[7] = fm.template_lane(9, True, fm.SINGLE, 1)
+    case.beat(tuser, lanes)
+    case.records({j: (9, 0x0999, 0x099, 1) for j in all_tiles()})
+    case.drain()
+
+    # a read in a lane that is not flagged makes no status words
+    lanes = case.lanes_for({2: fm.template_lane(11, False, fm.ROW, 3)})
+    lanes[3] = fm.op_lane(fm.OP_STATUS_READ)
+    case.beat(1 << 8 | 1 << 2, lanes)
+
+    # a record beat ignores lanes that are not flagged
+    case.records({0: (9, 0x0998, 0x098, 1), 5: (9, 0x0998, 0x098, 1)})
+    case.drain()
+    case.status()
+
+    # status read and counter clear in one beat with template writes
+    case.drain()
+    case.status(clear=True, lane=2, extra={0: fm.template_lane(10, True, fm.SINGLE, 2),
+                                           5: fm.template_lane(10, True, fm.SINGLE, 2)})
+    case.records({0: (9, 0x0999, 0x099, 1), 5: (9, 0x0999, 0x099, 1)})
+    case.drain()
+    case.status()
+
+    # lower a threshold under live counts with records right behind
+    case.table_clear(all_tiles())
+    for t in range(16):
+        case.template(all_tiles(), t, False, fm.NONE, 0)
+    for step in range(3):
+        case.records({j: (1, 0x0C00 + 0x40 * k, 0x0C0 + step, 1) for j, k in
+                      ((j, j % 3) for j in all_tiles())})
+    case.drain()
+    case.keys_for(0xFF)
+    case.template(all_tiles(), 0, True, fm.ROW, 2)
+    for step in range(6):
+        case.records({j: (1, 0x0C00 + 0x40 * ((j + step) % 3), 0x0D0 + step, 1) for j in all_tiles()})
+    case.settle()
+    case.keys_for(0)
+    case.end()
+    return case
+
+
+def build_status(entries):
+    case = Case("status", entries)
+    observers(case, all_tiles())
+    for step in range(6):
+        case.records({j: (j, 0x0100 + step // 2, 0x010 + step % 2, 1) for j in all_tiles()})
+    case.drain()
+
+    # back-to-back reads with the output stopped
+    case.ready(READY_LOW, cycles=80)
+    for _ in range(5):
+        case.config({7: fm.op_lane(fm.OP_STATUS_READ)})
+    case.drain()
+
+    # two reads behind records while the output is stopped
+    case.ready(READY_LOW, cycles=60)
+    for step in range(4):
+        case.records({j: (j, 0x0200 + step, 0x020 + step, 1) for j in all_tiles()})
+    case.config({3: fm.op_lane(fm.OP_STATUS_READ), 4: fm.op_lane(fm.OP_STATUS_READ)})
+    case.config({1: fm.op_lane(fm.OP_STATUS_READ), 2: fm.op_lane(fm.OP_COUNTER_CLEAR)})
+    case.drain()
+
+    # reads and a clear back to back under random stalls
+    case.ready(READY_RANDOM, high=25)
+    case.config({6: fm.op_lane(fm.OP_STATUS_READ)})
+    case.config({0: fm.op_lane(fm.OP_COUNTER_CLEAR)})
+    case.config({6: fm.op_lane(fm.OP_STATUS_READ), 7: fm.op_lane(fm.OP_STATUS_READ)})
+    for step in range(6):
+        case.config({step: fm.op_lane(fm.OP_STATUS_READ)})
+    case.drain()
+
+    # reads among records, each after the output drained
+    for step in range(4):
+        case.records({j: (j, 0x0300 + step, 0x030, 1) for j in all_tiles()})
+        case.status()
+    case.ready(READY_ALWAYS)
+    case.end()
+    return case
+
+
+def build_overflow(entries):
+    case = Case("overflow", entries)
+
+    # single-bit list full in every tile
+    case.template(all_tiles(), 0, True, fm.SINGLE, 2)
+    for i in range(entries + 3):
+        case.records({j: (j, 0x1000 + 0x101 * i, 0x010 + 0x11 * i, 1) for j in all_tiles()})
+    case.drain()
+    case.records({j: (j, 0x1000, 0x010, 1) for j in all_tiles()})
+    case.drain()
+    case.status()
+
+    # clear and fill again
+    case.table_clear(all_tiles())
+    for i in range(entries + 2):
+        case.records({j: (j, 0x2000 + 0x101 * i, 0x020 + 0x11 * i, 1) for j in all_tiles()})
+    case.drain()
+
+    # row and column tables full through promotions
+    case.table_clear(all_tiles())
+    case.template(all_tiles(), 0, True, fm.ROW, 2)
+    case.template(all_tiles(), 1, True, fm.COLUMN, 2)
+    for i in range(entries):
+        for step in range(2):
+            case.records({j: (j % 4, 0x3000 + 0x21 * i, 0x100 + 0x21 * i + step, 1)
+                          for j in all_tiles()})
+    for i in range(entries):
+        for step in range(2):
+            case.records({j: (j % 4, 0x5000 + 0x21 * i + step, 0x800 + 0x13 * i, 1)
+                          for j in all_tiles()})
+    case.drain()
+
+    # one record misses both tables, later misses give nothing
+    case.records({j: (j % 4, 0x6001, 0xA01, 1) for j in all_tiles()})
+    case.records({j: (j % 4, 0x6002, 0xA02, 1) for j in all_tiles()})
+    case.records({j: (j % 4, 0x6001, 0xA02, 1) for j in all_tiles()})
+    for i in range(3):
+        for step in range(2):
+            case.records({j: (j % 4, 0x4000 + 0x21 * i, 0x300 + 0x21 * i + step, 1)
+                          for j in all_tiles()})
+    case.drain()
+    case.status()
+
+    # single-bit list full while the other tables are full
+    for i in range(entries):
+        case.records({j: (j % 4, 0x7000 + 0x33 * i, 0xB00 + 0x7 * i, 1) for j in all_tiles()})
+    case.drain()
+    case.status()
+
+    # counts saturate at 255, seen through templates written afterwards
+    case.table_clear(all_tiles())
+    for t in range(16):
+        case.template(all_tiles(), t, False, fm.NONE, 0)
+    for step in range(300):
+        case.records({j: (j % 4, 0x0F0F, 0x010 + step % 4, 1 << step % 32) if j < 4
+                      else (j % 4, 0x0400 + step, 0x0F0, 1 << step % 32) for j in all_tiles()})
+    case.drain()
+    case.template(all_tiles(), 0, True, fm.ROW, 255, 32)
+    case.template(all_tiles(), 1, True, fm.COLUMN, 255, 32)
+    case.template(all_tiles(), 2, True, fm.BLOCK, 255)
+    case.settle()
+    case.records({j: (j % 4, 0x0F0F, 0x011, 0) if j < 4 else (j % 4, 0x0500, 0x0F0, 0)
+                  for j in all_tiles()})
+    case.drain()
+
+    # a clear rearms every flag
+    case.table_clear([0, 2, 4, 6])
+    for i in range(entries + 1):
+        case.records({j: (j % 4, 0x7000 + 0x33 * i, 0xB00 + 0x7 * i, 1) for j in all_tiles()})
+    case.drain()
+    case.end()
+    return case
+
+
+def build_stalls(entries, seed):
+    case = Case(f"stalls_{seed}", entries, seed)
+    rng = case.rng
+    case.template(all_tiles(), 0, True, fm.SINGLE, 1)
+    case.template(all_tiles(), 1, True, fm.ROW, 2)
+    case.template(all_tiles(), 2, True, fm.COLUMN, 3)
+
+    # every tile reports on most records
+    def busy_beat():
+        records = {}
+        for j in all_tiles():
+            if rng.random() < 0.9:
+                records[j] = (rng.randrange(4), rng.randrange(0x10000), rng.randrange(0x1000), 1)
+        case.records(records)
+        full = [j for j in all_tiles() if case.block.tiles[j].singles.count(None) < 2]
+        if full:
+            case.table_clear(full)
+
+    for mode, args, beats in ((READY_RANDOM, dict(high=50), 40),
+                              (READY_BURST, dict(low=30, every=40), 25),
+                              (READY_RANDOM, dict(high=15), 15),
+                              (READY_BURST, dict(low=3, every=5), 30),
+                              (READY_LOW, dict(cycles=120), 25)):
+        case.ready(mode, **args)
+        for _ in range(beats):
+            busy_beat()
+        case.idle(20)
+    case.gap(40)
+    case.ready(READY_BURST, low=20, every=28)
+    for _ in range(30):
+        busy_beat()
+    case.gap(0)
+    case.ready(READY_ALWAYS)
+    case.drain()
+
+    # sweep words from every tile while the output stalls
+    case.table_clear(all_tiles())
+    for t in range(3):
+        case.template(all_tiles(), t, False, fm.NONE, 0)
+    for k in range(16):
+        case.records({j: (j % 4, row_in_bin(k >> 1, 0x100 + 16 * k + j), column_in_bin(k & 7, 0x20 * j + k), 1)
+                      for j in all_tiles()})
+    case.drain()
+    case.ready(READY_RANDOM, high=25)
+    case.keys_for(0xFF)
+    case.template(all_tiles(), 3, True, fm.SINGLE, 1)
+    case.template(all_tiles(), 4, True, fm.BLOCK, 1)
+    case.settle()
+    case.keys_for(0)
+    case.ready(READY_ALWAYS)
+    case.end()
+    return case
+
+
+def traffic_beat(case, rng, pool):
+    records = {}
+    for j in all_tiles():
+        if rng.random() < 0.8:
+            bank, row, column = rng.choice(pool)
+            records[j] = (bank, row, column, dq_bits(rng) if rng.random() < 0.9 else 0)
+    if records:
+        case.records(records)
+
+
+def fresh_records(rng, base):
+    return {j: (j % 4, base + rng.randrange(0x100), rng.randrange(0x1000), 1) for j in all_tiles()}
+
+
+def before_reset(case, rng, read):
+    """Hold a word at the output with records and results in flight."""
+    case.drain()
+    case.ready(READY_LOW, cycles=60)
+    for _ in range(2):
+        case.records(fresh_records(rng, 0xC000))
+    if read:
+        case.config({7: fm.op_lane(fm.OP_STATUS_READ)})
+    case.idle(12)
+    for _ in range(3):
+        case.records(fresh_records(rng, 0xD000))
+
+
+def build_core_reset(entries):
+    case = Case("core_reset", entries)
+    rng = case.rng
+    pool = [(b, 0x0800 + r, 0x080 + c) for b in range(2) for r in range(5) for c in range(5)]
+    observers(case, all_tiles())
+    case.ready(READY_RANDOM, high=60)
+    for _ in range(150):
+        traffic_beat(case, rng, pool)
+    before_reset(case, rng, read=False)
+    case.core_reset(6, 300, {j: (0, 0x0800, 0x080, 1) for j in all_tiles()})
+
+    # first beat after reset, then a template, then the same records again
+    first = {j: (j % 4, 0x0123 + j, 0x045, 1) for j in all_tiles()}
+    case.records(first)
+    case.ready(READY_ALWAYS)
+    case.template(all_tiles(), 0, True, fm.SINGLE, 2)
+    case.records(first)
+    case.drain()
+    case.status()
+    observers(case, all_tiles())
+    case.ready(READY_RANDOM, high=70)
+    for _ in range(150):
+        traffic_beat(case, rng, pool)
+
+    # second reset with a status read waiting
+    case.status()
+    case.table_clear(all_tiles())
+    before_reset(case, rng, read=True)
+    case.core_reset(9, 700, {j: (1, 0x0801, 0x081, 1) for j in all_tiles()})
+
+    # first beat after reset is a status read beside template writes
+    case.config({j: fm.template_lane(3, True, fm.ROW, 2) for j in range(7)}
+                | {7: fm.op_lane(fm.OP_STATUS_READ)})
+    case.ready(READY_ALWAYS)
+    case.records({j: (2, 0x0321, 0x011, 1) for j in all_tiles()})
+    case.records({j: (2, 0x0321, 0x012, 1) for j in all_tiles()})
+    case.drain()
+    case.end()
+    return case
+
+
+def build_test_reset(entries):
+    case = Case("test_reset", entries)
+    rng = case.rng
+    pool = [(b, 0x0900 + r, 0x090 + c) for b in range(2) for r in range(5) for c in range(5)]
+    observers(case, all_tiles())
+    for _ in range(100):
+        traffic_beat(case, rng, pool)
+    case.test_mode(5)
+    for _ in range(100):
+        traffic_beat(case, rng, pool)
+    case.ready(READY_BURST, low=10, every=12)
+    for _ in range(30):
+        traffic_beat(case, rng, pool)
+    case.test_mode(12)
+    for _ in range(60):
+        traffic_beat(case, rng, pool)
+    case.ready(READY_ALWAYS)
+    case.drain()
+    case.test_mode(3)
+    case.config({0: fm.op_lane(fm.OP_STATUS_READ)})
+    case.drain()
+
+    # scan_clk running in test mode once every result is in
+    case.end(scan_cycles=24)
+    return case
+
+
+def build_random(entries, seed):
+    case = Case(f"random_{seed}", entries, seed)
+    rng = case.rng
+    pool = [(rng.randrange(3), rng.randrange(0x10000), rng.randrange(0x1000)) for _ in range(6)]
+    rows = sorted({p[1] for p in pool})
+    columns = sorted({p[2] for p in pool})
+    for _ in range(10):
+        row = rng.choice(rows)
+        rows.append(row ^ 1 << rng.randrange(16))
+        column = rng.choice(columns)
+        columns.append(column ^ 1)
+    pool = [(rng.randrange(3), rng.choice(rows), rng.choice(columns)) for _ in range(40)]
+    for t in range(8):
+        case.template(all_tiles(), t, True, t % 7, rng.randrange(2, 8), rng.choice((0, 0, 1, 2)))
+    case.gap(20)
+    case.ready(READY_RANDOM, high=70)
+    for block in range(8):
+        for _ in range(rng.randrange(60, 120)):
+            traffic_beat(case, rng, pool)
+        pick = rng.random()
+        if pick < 0.3:
+            case.table_clear([j for j in all_tiles() if rng.random() < 0.5])
+        elif pick < 0.7:
+            # rewrite a template, settling only when the write leaves shapes to sweep
+            tiles = [j for j in all_tiles() if rng.random() < 0.6]
+            index = rng.randrange(16)
+            shape = rng.randrange(8)
+            threshold = rng.randrange(2, 12)
+            trial = copy.deepcopy(case.block)
+            word = fm.template_lane(index, rng.random() < 0.8, shape, threshold, rng.choice((0, 1)))
+            for j in tiles:
+                trial.tiles[j].configure(word)
+            try:
+                for j in tiles:
+                    trial.tiles[j].settle()
+            except ValueError:
+                continue
+            case.config({j: word for j in tiles})
+            if any(case.dirty[j] for j in tiles):
+                case.settle()
+        else:
+            case.status(clear=rng.random() < 0.5)
+    case.gap(0)
+    case.ready(READY_ALWAYS)
+    case.end()
+    return case
+
+
+def build_all(entries):
+    return [
+        build_workload(entries),
+        build_latency(entries),
+        build_directed(entries),
+        build_sweep(entries),
+        build_config(entries),
+        build_status(entries),
+        build_overflow(entries),
+        build_stalls(entries, 1),
+        build_core_reset(entries),
+        build_test_reset(entries),
+        build_random(entries, 1),
+        build_random(entries, 2),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--root", default=".", help="repository root")
+    parser.add_argument("--out", default="tests/cases", help="case folder")
+    args = parser.parse_args()
+    entries = fm.package_entries(args.root)
+    out = Path(args.root) / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    print(f"ENTRIES {entries}")
+    for case in build_all(entries):
+        lines, words, keys, watchdog = case.write(out)
+        print(f"{case.name}: {lines} lines, {words} words, {keys} keys, watchdog {watchdog} cycles")
+
+
+if __name__ == "__main__":
+    main()

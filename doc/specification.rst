@@ -172,7 +172,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about ``11,700 / 8``, or 1,460 flops each at 24 entries, and they set the shift time. The top's chains are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
+Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about ``11,700 / 8``, or 1,460 flops each at 24 entries, and they set the shift time. The top holds about 3,430 flops, of which the test clock controller's are not scanned, so its six chains are about 570 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
 
 Chain ``8t + c`` is chain c of tile t, and chains 64 to 69 are the top's. A chain of tile t shifts on the phase of its row, which is t mod 4. The top's chains shift in slot 0 with row 0.
 
@@ -186,7 +186,27 @@ The controller drives an internal shift enable to every scan flop, to every func
 Tester protocol
 ~~~~~~~~~~~~~~~
 
-The protocol is given in the test section of the integration notes, with the exact edges at which ``scan_en`` is sampled.
+You hold ``test_mode`` high and run ``scan_clk`` at 5 ns throughout a test. The controller samples ``scan_en`` at the ``scan_clk`` rising edge that starts slot 0, which is the edge at which ``scan_slot`` rises, so you change ``scan_en`` only while ``scan_slot`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - entry
+     - After ``test_mode`` rises, all five taps pass three ``scan_clk`` pulses with the shift enable low. The third is the first rise of ``scan_slot``, which starts shift cycle 0. The first shift can be cycle 1.
+   * - shift
+     - A high sample in cycle n makes cycle n+1 a shift cycle. Row 0 and the top pulse at 0 ns, row 1 at 2.5 ns, row 2 at 5 ns and row 3 at 7.5 ns, each pulse 2.5 ns wide.
+   * - shift enable
+     - It rises at the edge that starts slot 1 of cycle n, 5 ns before the first phase 0 edge. It falls at the start of the first cycle without shift, 2.5 ns after the last phase 3 edge.
+   * - drain
+     - The first low sample after a shift cycle makes the next cycle a drain cycle, with no pulses. Its own sample is ignored, so a ``scan_en`` that rises during the drain does not cancel the capture.
+   * - capture
+     - Exactly one pulse on all five taps, through the plain gates, at the edge that starts the cycle after the drain cycle. That is 12.5 ns after the last phase 3 edge and 10 ns after the shift enable falls.
+   * - after capture
+     - The sample taken at the capture edge decides the next cycle. If it is high, shifting resumes in the next cycle. If it is low, the controller stays idle until it sees a high sample.
+
+So ``scan_en`` low at two consecutive samples (20 ns) between loads gives exactly one capture. Each chain shifts once for each shift cycle, and ``scan_out`` of a chain in row k changes after the phase k edge, 2.5k ns into the shift cycle.
 
 Reset
 -----

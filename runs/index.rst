@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C) with 5% derates unless the record says otherwise. Hold is at FF. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `tile-synth-24 <tile-synth-24.rst>`_
+     - tile
+     - 813219a
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,949

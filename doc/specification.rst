@@ -208,12 +208,14 @@ You hold ``test_mode`` high and run ``scan_clk`` at 5 ns throughout a test. The 
 
 So ``scan_en`` low at two consecutive samples (20 ns) between loads gives exactly one capture. Each chain shifts once for each shift cycle, and ``scan_out`` of a chain in row k changes after the phase k edge, 2.5k ns into the shift cycle.
 
+The controller takes ``test_mode`` through a two-flop synchronizer on the root clock. When ``test_mode`` falls, the root clock switches to ``clk_core`` at once, but the controller resets only at the third ``clk_core`` edge. During those three edges a tap can miss an edge or pass a short pulse, and from the fourth edge every tap follows ``clk_core``, with ``scan_slot`` and the shift enable low. A test leaves the functional state undefined in any case, so you hold ``rst_n`` low across the exit from test mode and for at least 8 ``clk_core`` cycles after it.
+
 Reset
 -----
 
 ``rst_n`` is asynchronous at the pin. A two-flop synchronizer on the top's tap clock turns it into a synchronous reset. Its output drives the ``s_fail_tready`` register directly, and the top's datapath and the row reset registers, which carry the reset to the tiles, take it one stage later. So ``s_fail_tready`` is low in the cycle before any other register is reset. It rises only after every tile has left reset, so no port accepts a transfer while the logic behind it is in reset. Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset.
 
-The test clock controller is reset while ``test_mode`` is low. Its reset touches no functional state. A core reset during test mode resets the functional logic only when clock pulses reach it.
+The test clock controller is reset while ``test_mode`` is low, through its own two-flop synchronizer, so its reset takes effect at the third root clock edge after ``test_mode`` falls. Its reset touches no functional state, and it returns every tap to ``clk_core``. A core reset during test mode resets the functional logic only when clock pulses reach it.
 
 Floorplan
 ---------

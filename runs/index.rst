@@ -26,3 +26,13 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      -
      -
      - 7,949
+   * - `tile-synth-16 <tile-synth-16.rst>`_
+     - tile
+     - a68bc5b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,067

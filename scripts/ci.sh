@@ -35,6 +35,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q tests/test_model.py
+step clocking bash scripts/clocking_test.sh
 step function signoff_step build/ci/function.log run signoff/fpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 step tile-function signoff_step build/ci/tile_function.log run signoff/fpc_tile.toml --only lock,design --out build/signoff/ci_tile_function
 step tile-flow make tile-gpl THREADS=8

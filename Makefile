@@ -26,7 +26,7 @@ cases:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module fpc_top $(shell python3 scripts/design_files.py designs/fpc_top.json)
+	verilator --lint-only -Wall --top-module fpc_top $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpc_top.json"))["files"]))')
 
 # Sign-off function checks
 bench:

@@ -21,6 +21,7 @@
     "rtl/fpc_tile_histogram.sv",
     "rtl/fpc_tile_match.sv",
     "rtl/fpc_tile_update.sv",
+    "rtl/fpc_tile_evaluate.sv",
     "rtl/fpc_tile_classify.sv",
     "rtl/fpc_tile_sweep.sv",
     "rtl/fpc_tile_result_queue.sv",

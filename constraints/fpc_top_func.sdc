@@ -46,8 +46,8 @@ set_input_delay 0 -clock clk_core [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Idle clock pin, blocked at the root mux in this mode
-set_input_delay 0 [get_ports scan_clk]
+# Hold the test clock low. It runs only in test, and the root mux blocks it in any case.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Chain ends carry no data in this mode. They get the core budget so that every endpoint stays
 # constrained, and their real timing is set against the phases in shift.

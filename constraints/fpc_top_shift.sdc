@@ -85,5 +85,6 @@ set_input_delay 0 -clock scan_clk [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Idle clock pin, blocked at the root mux in this mode
-set_input_delay 0 [get_ports clk_core]
+# Hold the idle functional clock low. The tester stops clk_core in test, and the root mux
+# blocks it in any case, so nothing it reaches is timed in this mode.
+set_case_analysis 0 [get_ports clk_core]

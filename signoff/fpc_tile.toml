@@ -23,6 +23,11 @@ sdc = ["constraints/fpc_tile_shift.sdc"]
 
 # Port budgets inside the block
 [[timing.port]]
+name = "xbus_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
 name = "*"
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]

@@ -21,6 +21,72 @@ sdc = ["constraints/fpc_top_capture.sdc"]
 name = "shift"
 sdc = ["constraints/fpc_top_shift.sdc"]
 
+# Functional ports in the test modes, at the same budgets as in func
+[[timing.port]]
+name = "s_fail_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "m_result_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "xbus_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# Scan data, against clk_core in func, scan_clk in capture and the row's phase in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 2.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [4.500, 5.500]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture", "shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "scan_slot"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_slot"
+modes = ["capture", "shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture", "shift"]
+input_ns = [0.0, 1.250]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 # Hardened tile
 [[macro]]
 name = "fpc_tile"

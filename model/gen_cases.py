@@ -29,6 +29,7 @@ OP_MEASURE = 0x0C
 OP_END = 0x0D
 OP_SCAN = 0x0E
 OP_HEADER = 0x0F
+OP_PHASE = 0x10
 
 # m_result_tready patterns
 READY_ALWAYS = 0
@@ -42,6 +43,8 @@ FLAG_WORKLOAD_FIGURE = 2
 
 # a case line is op, arg, tuser and lanes, an expected line a word or a shape
 LINE_BITS = 560
+STIM_DEPTH = 16384
+EXPECT_DEPTH = 65536
 TYPE_WORD = 1
 TYPE_KEY = 2
 
@@ -72,6 +75,7 @@ class Case:
         self.confirmed = (0, 0)
         self.uncertain = 0
         self.in_flight = []
+        self.race_start = 0
 
     # stimulus lines
 
@@ -93,17 +97,21 @@ class Case:
         self.per_tile[tile] += 1
         self.in_flight.append(word)
 
-    def add_key(self, tile, shape, release):
+    def add_key(self, tile, shape, release, record_only=False):
         index = len(self.keys)
         self.keys.append({
             "tile": tile, "template": shape.template, "class": shape.shape,
             "items": list(shape.items), "optional": shape.optional, "release": release,
-            "dead": False,
+            "dead": False, "record_only": record_only,
         })
         return index
 
-    def claim_key(self, tile, shape, release):
-        """Make a shape mandatory, reusing the optional key of a template write."""
+    def claim_key(self, tile, shape, release, by_record=False):
+        """Make a shape mandatory, reusing the optional key of a template write.
+
+        A shape that a record makes true, and that no template write left open to the sweep,
+        can only be reported by that record.
+        """
         self.counters_exact = False
         found = None
         for item in shape.items:
@@ -118,7 +126,7 @@ class Case:
             else:
                 self.keys[index]["dead"] = True
         if found is None:
-            self.add_key(tile, shape, release)
+            self.add_key(tile, shape, release, record_only=by_record)
 
     # beats
 
@@ -178,7 +186,9 @@ class Case:
                 if fm.decode_word(word)["overflow"]:
                     raise ValueError(f"{self.name}: overflow in key mode")
                 for shape in fired:
-                    self.claim_key(tile, shape, index)
+                    # shapes of raced records are live from the start of the race
+                    self.claim_key(tile, shape, self.race_start if op == OP_RACE_RECORD else index,
+                                   by_record=True)
             else:
                 self.add_word(word)
         return results
@@ -272,22 +282,26 @@ class Case:
         self.line(OP_GAP, percent)
 
     def keys_for(self, mask):
+        # words in flight are still owed in stream order
+        if mask & ~self.key_mode and self.in_flight:
+            self.drain()
         self.key_mode = mask
         self.line(OP_KEY_MODE, mask)
 
     def measure(self, start):
         self.line(OP_MEASURE, 1 if start else 0)
 
-    def core_reset(self, hold, offset_ps, junk):
+    def core_reset(self, hold, offset_ps, junk, config=False):
+        """Reset with a junk beat, records or configuration words, offered until s_fail_tready falls."""
         data = 0
         for j in range(fm.TILES):
             data |= (self.per_tile[j] & 0xFFFF) << (16 * j)
         self.line(OP_RESET, (hold & 0xFF) | (offset_ps & 0x3FF) << 8, 0, data)
-        tuser = 0
+        tuser = 1 << 8 if config else 0
         words = {}
-        for j, (bank, row, column, dq) in junk.items():
+        for j, value in junk.items():
             tuser |= 1 << j
-            words[j] = fm.record_lane(bank, row, column, dq)
+            words[j] = value if config else fm.record_lane(*value)
         lanes = self.lanes_for(words)
         lane_data = 0
         for j in range(fm.TILES):
@@ -309,14 +323,26 @@ class Case:
         self.estimate += cycles + 4
 
     def race(self, guard=16):
-        self.line(OP_RACE, guard << 8)
+        self.race_start = self.line(OP_RACE, guard << 8)
 
-    def race_record(self, tile, record, kind, offset):
+    def race_record(self, tile, record, kind, offset, position=None):
+        """Record raced against the sweep. With a place in the pass, the path that reports is fixed."""
         bank, row, column, dq = record
         words = {tile: fm.record_lane(bank, row, column, dq)}
-        self.beat(1 << tile, self.lanes_for(words), op=OP_RACE_RECORD,
-                  arg=(kind & 0xF) << 4 | (offset & 0xFF) << 8)
-        self.estimate += self.period
+        arg = (kind & 0xF) << 4 | (offset & 0xFF) << 8
+        if position is not None:
+            arg |= 2 | (position & 0xFF) << 16
+        self.beat(1 << tile, self.lanes_for(words), op=OP_RACE_RECORD, arg=arg)
+        self.estimate += self.period if position is None else 2
+
+    def sweep_phase(self, lanes):
+        """Name, for each tile, an item whose sweep word and place in the pass fix the sweep phase."""
+        tuser = 0
+        data = 0
+        for j, lane in lanes.items():
+            tuser |= 1 << j
+            data |= lane << (64 * j)
+        self.line(OP_PHASE, 0, tuser, data)
 
     def end(self, scan_cycles=0):
         self.status()
@@ -336,6 +362,9 @@ class Case:
         header = (len(self.lines) + 1) | len(self.words + self.keys) << 32 | watchdog << 64
         header |= self.entries << 96 | self.period << 112 | minimum << 128
         lines = [(OP_HEADER, self.flags, 0, header)] + self.lines
+        if len(lines) > STIM_DEPTH or len(self.words) + len(self.keys) > EXPECT_DEPTH:
+            raise ValueError(f"{self.name}: {len(lines)} lines and {len(self.words) + len(self.keys)} "
+                             "expected lines do not fit the testbench")
         with open(folder / f"{self.name}.stim.hex", "w") as stim:
             stim.write(f"// generated by {GENERATOR}, do not edit\n")
             for op, arg, tuser, data in lines:
@@ -349,7 +378,7 @@ class Case:
                 value = 0 if key["dead"] else TYPE_KEY << 124
                 value |= (1 if key["optional"] else 0) << 123 | key["tile"] << 120
                 value |= key["template"] << 116 | key["class"] << 113 | key["release"] + 1 << 93
-                value |= item_code(key["items"][0]) << 57
+                value |= item_code(key["items"][0]) << 57 | (1 if key["record_only"] else 0) << 20
                 if len(key["items"]) > 1:
                     value |= item_code(key["items"][1]) << 21
                 expect.write(f"{value:032x}\n")
@@ -375,6 +404,13 @@ def dq_bits(rng, count=1):
 
 def all_tiles():
     return range(fm.TILES)
+
+
+def disable_all(case, tiles=None, count=fm.TEMPLATES):
+    """Disable templates with writes whose other fields would fire, so that a lost enable shows."""
+    tiles = list(all_tiles()) if tiles is None else list(tiles)
+    for t in range(count):
+        case.config({j: fm.template_lane(t, False, (t + j) % 7, 1) for j in tiles})
 
 
 # observer templates make every count step of rows and columns visible
@@ -421,6 +457,12 @@ def build_workload(entries):
     case.template(all_tiles(), 5, True, fm.BLOCK, 120)
     case.template(all_tiles(), 6, True, fm.DECODER, 70, 3)
     case.template(all_tiles(), 7, True, fm.ROW, 200, 6)
+    case.template(all_tiles(), 8, True, fm.ROW, 100)
+    case.template(all_tiles(), 9, True, fm.COLUMN, 100)
+    case.template(all_tiles(), 10, True, fm.ROW, 130)
+    case.template(all_tiles(), 11, True, fm.COLUMN, 130)
+    case.template(all_tiles(), 12, True, fm.ROW, 255)
+    case.template(all_tiles(), 13, True, fm.COLUMN, 255)
 
     # allocate by promotion
     for i in range(entries):
@@ -438,26 +480,48 @@ def build_workload(entries):
                 records[j] = (bank, 0xE000 + 16 * i + step + 0x100 * j, column, dq_bits(rng))
             case.records(records)
 
-    # fail storm
-    weights = [1.0 / (1 + i % 8) for i in range(entries)]
+    # Most storm records count a row entry and a column entry of one bank. The entries run at
+    # rates up to a factor of two apart, so that they pass each threshold at different times
+    # and the results never hold back the stream.
+    rates = {j: [1.0 + ((i + 5 * j) % entries) / entries for i in range(entries)] for j in all_tiles()}
+    same_bank = {j: {} for j in all_tiles()}
+    for j in all_tiles():
+        for i, (bank, column) in enumerate(columns[j]):
+            same_bank[j].setdefault(bank, []).append((column, rates[j][(i * 7) % entries]))
     case.measure(True)
-    for cycle in range(2400):
+    for cycle in range(3600):
         records = {}
         for j in all_tiles():
-            pick = rng.random()
-            if pick < 0.45:
-                bank, row = rng.choices(rows[j], weights)[0]
-                column = rng.randrange(0x1000)
-            elif pick < 0.9:
-                bank, column = rng.choices(columns[j], weights)[0]
-                row = rng.randrange(0x10000)
-            else:
+            if cycle % 10 == 9:
                 bank = rng.randrange(16)
                 row = rng.randrange(0x10000)
                 column = rng.randrange(0x1000)
+            else:
+                bank, row = rng.choices(rows[j], rates[j])[0]
+                choices = same_bank[j][bank]
+                column = rng.choices([c for c, _ in choices], [w for _, w in choices])[0]
             records[j] = (bank, row, column, dq_bits(rng, rng.randrange(1, 4)))
         case.records(records)
     case.measure(False)
+
+    # count every row and column entry on to saturation, the least counted first
+    while True:
+        records = {}
+        for j in all_tiles():
+            tile = case.block.tiles[j]
+            low = [e for e in tile.rows + tile.columns if e.count < fm.COUNT_MAX]
+            if not low:
+                continue
+            entry = min(low, key=lambda e: e.count)
+            bank = entry.bank
+            row = entry.row if entry.kind == fm.KIND_ROW else min(
+                (e for e in tile.rows if e.bank == bank), key=lambda e: e.count).row
+            column = entry.column if entry.kind == fm.KIND_COLUMN else min(
+                (e for e in tile.columns if e.bank == bank), key=lambda e: e.count).column
+            records[j] = (bank, row, column, dq_bits(rng))
+        if not records:
+            break
+        case.records(records)
     case.end()
     return case
 
@@ -527,6 +591,228 @@ def build_latency(entries):
     return case
 
 
+# every table full, seen through masks, counts and all sixteen template indices
+
+DQ_FULL = 0xFFFFFFFF
+
+
+class Layout:
+    """Addresses of one tile's full tables. The second fill uses the complement of every field."""
+
+    def __init__(self, rng, entries):
+        pairs = entries // 2
+        self.pair_rows = [rng.getrandbits(16) for _ in range(pairs)]
+        self.pair_columns = [rng.getrandbits(12) & ~1 for _ in range(pairs)]
+        used_rows = set()
+        used_columns = set()
+        for i in range(pairs):
+            mates = {self.pair_rows[i] ^ 1 << (i + 8 * flip) % 16 for flip in range(2)}
+            used_rows |= {self.pair_rows[i]} | mates
+            used_columns |= {self.pair_columns[i], self.pair_columns[i] ^ 1}
+
+        def fresh(bits, used):
+            while True:
+                value = rng.getrandbits(bits)
+                if value not in used:
+                    used.add(value)
+                    return value
+
+        self.builders = [(fresh(12, used_columns), fresh(12, used_columns)) for _ in range(pairs * 2)]
+        self.column_builders = [(fresh(16, used_rows), fresh(16, used_rows)) for _ in range(pairs * 2)]
+        self.free_columns = [fresh(12, used_columns) for _ in range(pairs)]
+        self.free_rows = [fresh(16, used_rows) for _ in range(pairs)]
+        self.singles = [(fresh(16, used_rows), fresh(12, used_columns)) for _ in range(entries)]
+
+    def tables(self, fill):
+        """Rows, columns and singles of one fill, with the fresh addresses used to move them."""
+        flip = fill % 2
+
+        def value(x, bits):
+            return x ^ (1 << bits) - 1 if flip else x
+
+        rows = []
+        columns = []
+        for e in range(2 * len(self.pair_rows)):
+            pair = e // 2
+            bank = value(pair, 4)
+            row = value(self.pair_rows[pair], 16) ^ (1 << (pair + 8 * flip) % 16 if e % 2 else 0)
+            column = value(self.pair_columns[pair], 12) ^ (e % 2)
+            rows.append((bank, row))
+            columns.append((bank, column))
+        singles = [(value(12 + e % 4, 4), value(r, 16), value(c, 12)) for e, (r, c) in enumerate(self.singles)]
+        builders = [(value(a, 12), value(b, 12)) for a, b in self.builders]
+        column_builders = [(value(a, 16), value(b, 16)) for a, b in self.column_builders]
+        free_columns = {value(pair, 4): value(c, 12) for pair, c in enumerate(self.free_columns)}
+        free_rows = {value(pair, 4): value(r, 16) for pair, r in enumerate(self.free_rows)}
+        return rows, columns, singles, builders, column_builders, free_columns, free_rows
+
+
+def entry_counts(case, table):
+    """Counts of tile 0's entries, which every tile repeats."""
+    return [e.count if e is not None else None for e in getattr(case.block.tiles[0], table)]
+
+
+def fill_tables(case, layouts, fill, entries):
+    tables = [layout.tables(fill) for layout in layouts]
+
+    # rows and columns by promotion, then the single-bit list
+    for e in range(entries):
+        for step in range(2):
+            case.records({j: (t[0][e][0], t[0][e][1], t[3][e][step], 0) for j, t in enumerate(tables)})
+    for e in range(entries):
+        for step in range(2):
+            case.records({j: (t[1][e][0], t[4][e][step], t[1][e][1], 0) for j, t in enumerate(tables)})
+    for e in range(entries):
+        case.records({j: t[2][e] + (0,) for j, t in enumerate(tables)})
+    return tables
+
+
+def hit_rows(case, tables, indices, dq=0):
+    for e in indices:
+        case.records({j: (t[0][e][0], t[0][e][1], t[5][t[0][e][0]], dq) for j, t in enumerate(tables)})
+
+
+def hit_columns(case, tables, indices, dq=0):
+    for e in indices:
+        case.records({j: (t[1][e][0], t[6][t[1][e][0]], t[1][e][1], dq) for j, t in enumerate(tables)})
+
+
+def hit_lines(case, tables, indices, dq=0):
+    """Count row e and column e with one record, they share a bank."""
+    for e in indices:
+        case.records({j: (t[0][e][0], t[0][e][1], t[1][e][1], dq) for j, t in enumerate(tables)})
+
+
+def hit_singles(case, tables, indices, dq=0):
+    for e in indices:
+        case.records({j: t[2][e] + (dq,) for j, t in enumerate(tables)})
+
+
+def raise_to(case, tables, table, indices, count):
+    """Count the listed entries of one table up to one count, one entry a beat."""
+    hit = {"rows": hit_rows, "columns": hit_columns, "singles": hit_singles}[table]
+    while True:
+        counts = entry_counts(case, table)
+        pending = [e for e in indices if counts[e] < count]
+        if not pending:
+            return
+        hit(case, tables, pending)
+
+
+def same_templates(case, shape, threshold, width=0):
+    for t in range(fm.TEMPLATES):
+        case.template(all_tiles(), t, True, shape, threshold, width)
+
+
+def table_fill(case, layouts, fill, entries):
+    """One fill of every table in every tile, then every check that the fill carries."""
+    case.table_clear(all_tiles())
+    disable_all(case)
+    tables = fill_tables(case, layouts, fill, entries)
+    everything = range(entries)
+    rotate = 8 * fill
+
+    # empty masks stay below a minimum width of one, in records and in the sweep
+    shapes = (fm.SINGLE, fm.ROW, fm.COLUMN, fm.CROSS, fm.SENSE_AMP, fm.DECODER)
+    for t in range(fm.TEMPLATES):
+        case.template(all_tiles(), t, True, shapes[(t + fill) % len(shapes)], 1, 1)
+    hit_lines(case, tables, everything)
+    hit_singles(case, tables, everything)
+    case.idle(2 * case.period + 16)
+    case.drain()
+
+    # full masks reach a width of 32, exact counts through the sweep
+    disable_all(case)
+    hit_lines(case, tables, everything, DQ_FULL)
+    hit_singles(case, tables, everything, DQ_FULL)
+    single = entry_counts(case, "singles")[0]
+    line = entry_counts(case, "rows")[0]
+    plan = [(fm.SINGLE, single)] * 5 + [(fm.SINGLE, single + 1)]
+    plan += [(fm.ROW, line)] * 4 + [(fm.ROW, line + 1)] + [(fm.COLUMN, line)] * 4 + [(fm.COLUMN, line + 1)]
+    for t, (shape, threshold) in enumerate(plan):
+        case.template(all_tiles(), (t + rotate) % fm.TEMPLATES, True, shape, threshold, 32)
+    case.settle()
+
+    # Single bit, row and column with all sixteen templates alike. Half the entries meet them
+    # when they are written and go to the sweep, the other half step up to them by records.
+    swept = range(1 - fill, entries, 2)
+    counted = range(fill, entries, 2)
+    for shape, table in ((fm.SINGLE, "singles"), (fm.ROW, "rows"), (fm.COLUMN, "columns")):
+        level = max(entry_counts(case, table)) + 2
+        raise_to(case, tables, table, counted, level - 2)
+        raise_to(case, tables, table, swept, level)
+        case.keys_for(0xFF)
+        same_templates(case, shape, level)
+        raise_to(case, tables, table, counted, level - 1)
+        raise_to(case, tables, table, counted, level)
+        case.settle()
+        case.keys_for(0)
+        raise_to(case, tables, table, everything, level + 1)
+    case.drain()
+
+    # cross, each stored partner alone in its bank
+    even = range(0, entries, 2)
+    odd = range(1, entries, 2)
+    for partners, partner_table, movers, mover_table in ((even, "rows", everything, "columns"),
+                                                          (odd, "rows", everything, "columns"),
+                                                          (even, "columns", everything, "rows"),
+                                                          (odd, "columns", everything, "rows")):
+        level = max(entry_counts(case, "rows") + entry_counts(case, "columns")) + 1
+        same_templates(case, fm.CROSS, level)
+        raise_to(case, tables, partner_table, partners, level)
+        raise_to(case, tables, mover_table, movers, level - 1)
+        raise_to(case, tables, mover_table, movers, level)
+        raise_to(case, tables, partner_table, partners, level + 1)
+        raise_to(case, tables, mover_table, movers, level + 1)
+    case.drain()
+
+    # decoder open and sense amplifier, pairs in one bank
+    for shape, table in ((fm.DECODER, "rows"), (fm.SENSE_AMP, "columns")):
+        for partners, movers in ((even, odd), (odd, even)):
+            level = max(entry_counts(case, table)) + 1
+            same_templates(case, shape, level)
+            raise_to(case, tables, table, partners, level)
+            raise_to(case, tables, table, movers, level - 1)
+            raise_to(case, tables, table, movers, level)
+            raise_to(case, tables, table, list(partners) + list(movers), level + 1)
+    case.drain()
+
+
+def histogram_bins(case):
+    """Every bin meets all sixteen block templates, half of them through the sweep, then stays silent."""
+    case.table_clear(all_tiles())
+    disable_all(case)
+    rows = {j: [row_in_bin(k, 0x0101 * (j + 1) + 0x111 * k) for k in range(8)] for j in all_tiles()}
+    for k in range(8):
+        for step in range(2):
+            case.records({j: (j, rows[j][k], column_in_bin(0, 0x40 + step), 0) for j in all_tiles()})
+
+    def raise_bins(bins, count):
+        while True:
+            counts = [b.count for b in case.block.tiles[0].bins]
+            pending = [b for b in bins if counts[b] < count]
+            if not pending:
+                return
+            for b in pending:
+                case.records({j: (j, rows[j][b >> 3], column_in_bin(b & 7, 0x80 + 8 * j + b), 0)
+                              for j in all_tiles()})
+
+    for half in range(2):
+        swept = range(1 - half, fm.BINS, 2)
+        counted = range(half, fm.BINS, 2)
+        level = max(b.count for b in case.block.tiles[0].bins) + 2
+        raise_bins(counted, level - 2)
+        raise_bins(swept, level)
+        case.keys_for(0xFF)
+        same_templates(case, fm.BLOCK, level)
+        raise_bins(counted, level - 1)
+        raise_bins(counted, level)
+        case.settle()
+        case.keys_for(0)
+        raise_bins(range(fm.BINS), level + 1)
+    case.drain()
+
+
 def build_directed(entries):
     case = Case("directed", entries)
     observers(case, all_tiles())
@@ -582,8 +868,7 @@ def build_directed(entries):
 
     # width reached after the count
     case.table_clear(all_tiles())
-    for t in range(16):
-        case.template(all_tiles(), t, False, fm.NONE, 0)
+    disable_all(case)
     case.template([0, 1], 0, True, fm.ROW, 8, 2)
     case.template([0, 1], 1, True, fm.COLUMN, 8, 2)
     for step in range(8):
@@ -616,8 +901,203 @@ def build_directed(entries):
         for c in range(4):
             case.records({6: (7, row_in_bin(2, 40 + r), column_in_bin(6, 20 + c), 1)})
     case.drain()
+
+    # full tables in every tile, two fills with complementary addresses
+    layouts = [Layout(case.rng, entries) for _ in all_tiles()]
+    for fill in range(2):
+        table_fill(case, layouts, fill, entries)
+    histogram_bins(case)
     case.end()
     return case
+
+
+# records raced against the sweep on every kind of item in every tile
+
+def strict_races(case, entries):
+    """Race one record against the sweep on items of every kind, with the path fixed by timing.
+
+    Tile j races the items whose place in the pass is j modulo 8 and calibrates on its
+    single-bit entry j, so that the calibration words of different tiles never meet.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+    base_rows = {j: row_in_bin(0, 0x0200 + 0x100 * j) for j in all_tiles()}
+    spare_bin = {j: (j + 4) % 8 for j in all_tiles()}
+
+    def column(j, offset):
+        return column_in_bin(spare_bin[j], offset)
+
+    raced = {j: [e for e in range(entries) if e % 8 == j] for j in all_tiles()}
+
+    # Eight single-bit entries of tile j feed the raced bins, which sit in column bin j. A bin
+    # counted through a row or column entry at a template's threshold would not move.
+    feeders = {j: [e for e in range(entries) if e % 8 != j][:8] for j in all_tiles()}
+
+    # rows in banks 4 to 7, columns in 8 to 11, single-bit entries in 0 to 3
+    rows = {j: [(4 + e % 4, base_rows[j] + 4 * e) for e in range(entries)] for j in all_tiles()}
+    columns = {j: [(8 + e % 4, column(j, 0x100 + e)) for e in range(entries)] for j in all_tiles()}
+    singles = {j: [(e % 4, base_rows[j] + 0x80 + e, column(j, 0x40 + e)) for e in range(entries)]
+               for j in all_tiles()}
+    for j in all_tiles():
+        for k, e in enumerate(feeders[j]):
+            singles[j][e] = (e % 4, row_in_bin(k, 0x0800 + e), column_in_bin(j, 0x40 + e))
+
+    for e in range(entries):
+        for step in range(2):
+            case.records({j: (rows[j][e][0], rows[j][e][1], column(j, 0x180 + step), 0) for j in all_tiles()})
+    for e in range(entries):
+        for step in range(2):
+            case.records({j: (columns[j][e][0], base_rows[j] + 0xC0 + step, columns[j][e][1], 0)
+                          for j in all_tiles()})
+    for e in range(entries):
+        case.records({j: singles[j][e] + (0,) for j in all_tiles()})
+
+    # raced single-bit entries two counts above the feeders, the calibration entry out of reach
+    for step in range(7):
+        for e in range(entries):
+            case.records({j: singles[j][e] + (0,) for j in all_tiles()
+                          if e == j or (step < 2 and e in raced[j])})
+    for e in range(entries):
+        case.records({j: (rows[j][e][0], rows[j][e][1], column(j, 0x1A0), 0)
+                      for j in all_tiles() if e in raced[j]})
+        case.records({j: (columns[j][e][0], base_rows[j] + 0xD0, columns[j][e][1], 0)
+                      for j in all_tiles() if e in raced[j]})
+    case.drain()
+
+    # calibrate each tile on its single-bit entry j, the only one at count 8
+    case.template(all_tiles(), 0, True, fm.SINGLE, 8)
+    case.settle()
+    phase = {}
+    for j in all_tiles():
+        bank, row, col = singles[j][j]
+        phase[j] = fm.record_lane(bank, row, col, fm.KIND_SINGLE << 8 | j)
+    case.sweep_phase(phase)
+
+    # Three passes of races, each after a write of one template of every class. The thresholds
+    # rise with the counts of the raced items, so that nothing else is reported. The offsets
+    # between the record's result and the sweep word cover the record ahead, each sweep stage
+    # and the sweep ahead, whether U and C are one or two stages apart.
+    offsets = (((0, 3, -2), (-2, -1, 0, 1, 2, 3, 4, 0)),
+               ((1, 2, 4), (-1, 0, 1, 2, 3, 4, -2, 1)),
+               ((-1, 4, 2), (0, 1, 2, 3, 4, -2, -1, 2)))
+    for number, (line_offsets, bin_offsets) in enumerate(offsets):
+        case.keys_for(0xFF)
+        plan = ((fm.SINGLE, 3), (fm.ROW, 3), (fm.COLUMN, 3), (fm.BLOCK, 1))
+        for index, (shape, threshold) in enumerate(plan):
+            case.template(all_tiles(), 1 + index + 4 * number, True, shape, threshold + number)
+        case.race()
+        for j in all_tiles():
+            for turn, e in enumerate(raced[j]):
+                case.race_record(j, singles[j][e] + (0,), fm.KIND_SINGLE, line_offsets[turn], e)
+                case.race_record(j, (rows[j][e][0], rows[j][e][1], column(j, 0x1B0 + number), 0),
+                                 fm.KIND_ROW, line_offsets[turn], entries + e)
+                case.race_record(j, (columns[j][e][0], base_rows[j] + 0xE0 + number, columns[j][e][1], 0),
+                                 fm.KIND_COLUMN, line_offsets[turn], 2 * entries + e)
+            for k, e in enumerate(feeders[j]):
+                case.race_record(j, singles[j][e] + (0,), fm.KIND_BIN, bin_offsets[k],
+                                 3 * entries + 8 * k + j)
+        case.settle()
+        case.keys_for(0)
+    case.status()
+
+def foreign_partners(case):
+    """Entries that hold every pair condition but have no partner must never pair.
+
+    Rows sit in banks of even parity and columns in banks of odd parity, so that any single bank
+    bit taken wrongly finds a partner. Rows of one bank differ in two bits and columns of one
+    bank in bit 1, so that neither forms a decoder-open or sense-amplifier pair.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+    even = [b for b in range(16) if bin(b).count("1") % 2 == 0]
+    odd = [b for b in range(16) if bin(b).count("1") % 2 == 1]
+    rows = {j: [(b, 0x1000 * j + 0x0110 * b + 0x0003 * twin) for b in even for twin in range(2)]
+            for j in all_tiles()}
+    columns = {j: [(b, 0x040 * j + 0x010 * b + 0x002 * twin) for b in odd for twin in range(2)]
+               for j in all_tiles()}
+    for e in range(len(even) * 2):
+        for step in range(2):
+            case.records({j: (rows[j][e][0], rows[j][e][1], 0xE00 + step, 0) for j in all_tiles()})
+        for step in range(2):
+            case.records({j: (columns[j][e][0], 0xF000 + step, columns[j][e][1], 0) for j in all_tiles()})
+    case.template(all_tiles(), 0, True, fm.CROSS, 2)
+    case.template(all_tiles(), 1, True, fm.DECODER, 2)
+    case.template(all_tiles(), 2, True, fm.SENSE_AMP, 2)
+    case.settle()
+    for e in range(len(even) * 2):
+        case.records({j: (rows[j][e][0], rows[j][e][1], 0xE10, 0) for j in all_tiles()})
+        case.records({j: (columns[j][e][0], 0xF010, columns[j][e][1], 0) for j in all_tiles()})
+    case.drain()
+
+
+def swept_pairs(case):
+    """Pairs that only template writes make true are found by the sweep in every tile.
+
+    Each bank holds one cross pair, one decoder-open pair or one sense-amplifier pair, so that
+    every shape has exactly one partner. Decoder-open pairs differ in a different row bit in
+    each bank and tile.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+    cross = range(0, 5)
+    decoder = range(5, 10)
+    sense = range(10, 15)
+    rows = {}
+    columns = {}
+    for j in all_tiles():
+        rows[j] = [(b, 0x0100 * j + 0x0C30 + b) for b in cross]
+        columns[j] = [(b, 0x020 * j + 0x400 + b) for b in cross]
+        for b in decoder:
+            row = 0x1000 * (j % 2) + 0x0101 * b
+            rows[j] += [(b, row), (b, row ^ 1 << (b + 3 * j) % 16)]
+        for b in sense:
+            column = 0x100 * (j % 4) + 0x012 * b & ~1
+            columns[j] += [(b, column), (b, column | 1)]
+    for e in range(len(rows[0])):
+        for step in range(2):
+            case.records({j: (rows[j][e][0], rows[j][e][1], 0xF80 + step, 0) for j in all_tiles()})
+    for e in range(len(columns[0])):
+        for step in range(2):
+            case.records({j: (columns[j][e][0], 0xFF80 + step, columns[j][e][1], 0) for j in all_tiles()})
+    case.drain()
+
+    # every index takes each pair class once, in three writes of all sixteen templates
+    for turn in range(3):
+        for t in range(fm.TEMPLATES):
+            case.template(all_tiles(), t, True, (fm.CROSS, fm.DECODER, fm.SENSE_AMP)[(t + turn) % 3], 2)
+        case.settle()
+
+
+def swept_decoder_pairs(case, entries):
+    """Decoder-open pairs found by the sweep, on the row bits in turn, each entry once the partner.
+
+    The sweep reports a pair from the entry that it visits second. Pairs of entries 2i and 2i+1
+    make the even entries the partners, pairs of 2i+1 and 2i+2 the odd ones.
+    """
+    for shift in range(2):
+        case.table_clear(all_tiles())
+        disable_all(case)
+        if shift:
+            pairs = [(e, e + 1) for e in range(1, entries - 1, 2)]
+            lone = [0, entries - 1]
+        else:
+            pairs = [(e, e + 1) for e in range(0, entries, 2)]
+            lone = []
+        rows = {j: [None] * entries for j in all_tiles()}
+        for number, (first, second) in enumerate(pairs):
+            for j in all_tiles():
+                bit = (number + 8 * shift + 2 * j) % 16
+                base = case.rng.getrandbits(16)
+                rows[j][first] = (number, base)
+                rows[j][second] = (number, base ^ 1 << bit)
+        for number, e in enumerate(lone):
+            for j in all_tiles():
+                rows[j][e] = (len(pairs) + number, case.rng.getrandbits(16))
+        for e in range(entries):
+            for step in range(2):
+                case.records({j: (rows[j][e][0], rows[j][e][1], 0xF40 + step, 0) for j in all_tiles()})
+        same_templates(case, fm.DECODER, 2)
+        case.settle()
 
 
 def build_sweep(entries):
@@ -627,6 +1107,14 @@ def build_sweep(entries):
     case.template([0], 15, True, fm.SINGLE, 1)
     case.records({0: (0, 0xFFF0, 0xFF0, 1)}, mark=(0, fm.SINGLE))
     case.drain()
+
+    # strict races while every sweep still runs in step with the others
+    strict_races(case, entries)
+    foreign_partners(case)
+    swept_pairs(case)
+    swept_decoder_pairs(case, entries)
+    case.table_clear(all_tiles())
+    disable_all(case)
 
     # bins of tile 2 at count 3
     tile = 2
@@ -730,6 +1218,45 @@ def build_sweep(entries):
     return case
 
 
+def template_widths(case, entries):
+    """Each row, column and single-bit template index meets its minimum DQ width exactly.
+
+    Every entry first comes one bit short of the width, then reaches it, with its DQ bits in an
+    order of its own. The widths 10, 21 and 32 set and clear every bit of the width field.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+    layouts = [Layout(case.rng, entries) for _ in all_tiles()]
+    tables = fill_tables(case, layouts, 0, entries)
+    order = {(j, table, e): case.rng.sample(range(32), 32)
+             for j in all_tiles() for table in ("rows", "columns", "singles") for e in range(entries)}
+
+    def dq(j, table, e, first, last):
+        value = 0
+        for bit in order[(j, table, e)][first:last]:
+            value |= 1 << bit
+        return value
+
+    for shape, table in ((fm.ROW, "rows"), (fm.COLUMN, "columns"), (fm.SINGLE, "singles")):
+        width = 0
+        for target in (10, 21, 32):
+            same_templates(case, shape, 1, target)
+            for first, last in ((width, target - 1), (target - 1, target)):
+                for e in range(entries):
+                    records = {}
+                    for j, t in enumerate(tables):
+                        mask = dq(j, table, e, first, last)
+                        if table == "rows":
+                            records[j] = (t[0][e][0], t[0][e][1], t[5][t[0][e][0]], mask)
+                        elif table == "columns":
+                            records[j] = (t[1][e][0], t[6][t[1][e][0]], t[1][e][1], mask)
+                        else:
+                            records[j] = t[2][e] + (mask,)
+                    case.records(records)
+            width = target
+    case.drain()
+
+
 def build_config(entries):
     case = Case("config", entries)
     rng = case.rng
@@ -798,8 +1325,7 @@ def build_config(entries):
 
     # lower a threshold under live counts with records right behind
     case.table_clear(all_tiles())
-    for t in range(16):
-        case.template(all_tiles(), t, False, fm.NONE, 0)
+    disable_all(case)
     for step in range(3):
         case.records({j: (1, 0x0C00 + 0x40 * k, 0x0C0 + step, 1) for j, k in
                       ((j, j % 3) for j in all_tiles())})
@@ -810,6 +1336,9 @@ def build_config(entries):
         case.records({j: (1, 0x0C00 + 0x40 * ((j + step) % 3), 0x0D0 + step, 1) for j in all_tiles()})
     case.settle()
     case.keys_for(0)
+
+    # minimum widths at every template index
+    template_widths(case, entries)
     case.end()
     return case
 
@@ -851,6 +1380,55 @@ def build_status(entries):
     case.ready(READY_ALWAYS)
     case.end()
     return case
+
+
+def free_entry_order(case, entries):
+    """Free entries in the middle of a full single-bit list are taken lowest first.
+
+    Promotions free every single entry and every pair of entries in turn, and new single-bit
+    entries fill them again. Taking a wrong entry, or two at once, loses a later entry, which
+    the closing hits find.
+    """
+    patterns = [(a,) for a in range(entries)]
+    patterns += [(a, b) for a in range(entries) for b in range(a + 1, entries)]
+    epochs = [[]]
+    used = 0
+    for pattern in patterns:
+        if used + len(pattern) > 2 * entries:
+            epochs.append([])
+            used = 0
+        epochs[-1].append(pattern)
+        used += len(pattern)
+
+    serial = 0
+
+    def new_single():
+        nonlocal serial
+        serial += 1
+        return 0x4000 + serial, 0x100 + serial % 0xC00
+
+    for patterns in epochs:
+        case.table_clear(all_tiles())
+        disable_all(case)
+        case.template(all_tiles(), 0, True, fm.SINGLE, 2)
+        singles = [new_single() for _ in range(entries)]
+        for row, column in singles:
+            case.records({j: (j, row, column, 0) for j in all_tiles()})
+        promoted = 0
+        for pattern in patterns:
+            for a in pattern:
+                row, column = singles[a]
+                if promoted < entries:
+                    case.records({j: (j, row, 0xF00 + promoted, 0) for j in all_tiles()})
+                else:
+                    case.records({j: (j, 0x8000 + promoted, column, 0) for j in all_tiles()})
+                promoted += 1
+            for a in pattern:
+                singles[a] = new_single()
+                case.records({j: (j, singles[a][0], singles[a][1], 0) for j in all_tiles()})
+        for row, column in singles:
+            case.records({j: (j, row, column, 0) for j in all_tiles()})
+        case.drain()
 
 
 def build_overflow(entries):
@@ -904,8 +1482,7 @@ def build_overflow(entries):
 
     # counts saturate at 255, seen through templates written afterwards
     case.table_clear(all_tiles())
-    for t in range(16):
-        case.template(all_tiles(), t, False, fm.NONE, 0)
+    disable_all(case)
     for step in range(300):
         case.records({j: (j % 4, 0x0F0F, 0x010 + step % 4, 1 << step % 32) if j < 4
                       else (j % 4, 0x0400 + step, 0x0F0, 1 << step % 32) for j in all_tiles()})
@@ -923,6 +1500,9 @@ def build_overflow(entries):
     for i in range(entries + 1):
         case.records({j: (j % 4, 0x7000 + 0x33 * i, 0xB00 + 0x7 * i, 1) for j in all_tiles()})
     case.drain()
+
+    # free entries taken lowest first
+    free_entry_order(case, entries)
     case.end()
     return case
 
@@ -964,8 +1544,7 @@ def build_stalls(entries, seed):
 
     # sweep words from every tile while the output stalls
     case.table_clear(all_tiles())
-    for t in range(3):
-        case.template(all_tiles(), t, False, fm.NONE, 0)
+    disable_all(case, count=3)
     for k in range(16):
         case.records({j: (j % 4, row_in_bin(k >> 1, 0x100 + 16 * k + j), column_in_bin(k & 7, 0x20 * j + k), 1)
                       for j in all_tiles()})
@@ -1017,7 +1596,11 @@ def build_core_reset(entries):
     for _ in range(150):
         traffic_beat(case, rng, pool)
     before_reset(case, rng, read=False)
-    case.core_reset(6, 300, {j: (0, 0x0800, 0x080, 1) for j in all_tiles()})
+
+    # template writes in flight at the reset must leave every template disabled
+    case.config({j: fm.template_lane(8 + j, True, fm.SINGLE, 1) for j in all_tiles()})
+    case.core_reset(6, 300, {j: fm.template_lane(j, True, (fm.SINGLE, fm.BLOCK)[j % 2], 1)
+                             for j in all_tiles()}, config=True)
 
     # first beat after reset, then a template, then the same records again
     first = {j: (j % 4, 0x0123 + j, 0x045, 1) for j in all_tiles()}
@@ -1145,7 +1728,10 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--root", default=".", help="repository root")
     parser.add_argument("--out", default="tests/cases", help="case folder")
+    parser.add_argument("folder", nargs="?", help="case folder, in place of --out")
     args = parser.parse_args()
+    if args.folder:
+        args.out = args.folder
     entries = fm.package_entries(args.root)
     out = Path(args.root) / args.out
     out.mkdir(parents=True, exist_ok=True)

@@ -150,6 +150,28 @@ def test_template_write_clears_reported_bits():
     assert tile.settle() == []
 
 
+def test_new_entries_take_the_lowest_free_entry():
+    tile = make_tile()
+    for i in range(24):
+        tile.record(1, 0x100 + i, 0x200 + i, 1)
+    tile.record(1, 0x109, 0x300, 1)
+    tile.record(1, 0x103, 0x301, 1)
+    assert tile.singles[3] is None and tile.singles[9] is None
+    tile.record(1, 0x400, 0x400, 1)
+    tile.record(1, 0x401, 0x401, 1)
+    assert (tile.singles[3].row, tile.singles[9].row) == (0x400, 0x401)
+    word = tile.record(1, 0x402, 0x402, 1)[0]
+    assert word == fm.result_word(fm.KIND_RECORD, 3, 1, 0x402, 0x402, fm.OVERFLOW_SINGLE, 0, 0)
+
+
+def test_disabled_template_never_fires():
+    tile = make_tile()
+    tile.configure(fm.template_lane(5, False, fm.SINGLE, 1))
+    tile.configure(fm.template_lane(6, False, fm.BLOCK, 1))
+    assert tile.record(0, 0x10, 0x20, 1)[0] is None
+    assert tile.fireable() == []
+
+
 def test_status_read_before_clear():
     block = fm.Block(24)
     block.count(fm.result_word(0, 1, 0, 0, 0, 3, 1 << fm.ROW | 1 << fm.CROSS, 3))

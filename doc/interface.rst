@@ -214,7 +214,7 @@ Decoder open follows the analysis of open defects in NAND-type wordline decoders
 Tile state
 ----------
 
-Each tile holds the following state. ``ENTRIES`` is 24 (see the specification for its choice).
+Each tile holds the following state. ``ENTRIES`` is 16 (see the specification for its choice).
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The sweep visits the single-bit entries, row entries, column entries and bins in
 
 The sweep never reports a shape that the record path has reported, and the record path never reports one that the sweep has reported. Where both would report one shape in the same cycle, the record path reports it. The sweep drops its item, without any effect, when a record counts, allocates or clears that item or a configuration word takes effect while the sweep is working on it, or when the record path gives a result word in the cycle in which the sweep would give its own. A dropped item is visited again in the next pass. The sweep pauses while the result queue is nearly full.
 
-A shape that only a template write makes true is therefore reported by the sweep within two passes (272 cycles at 24 entries) of the write, unless a record reports it first. You should not rely on the order of sweep words against record words.
+A shape that only a template write makes true is therefore reported by the sweep within two passes (224 cycles at 16 entries) of the write, unless a record reports it first. You should not rely on the order of sweep words against record words.
 
 Result word
 -----------
@@ -364,7 +364,7 @@ The block takes a record for every tile in every cycle while ``s_fail_tready`` i
 * Two status reads are waiting.
 * Any part of the block is in reset, and until every tile has left reset.
 
-A record that crosses a threshold gives its result at ``m_result_tdata`` 10 cycles after its beat is taken, when the output is free and ``m_result_tready`` is high. The limit is 12 cycles.
+A record that crosses a threshold gives its result at ``m_result_tdata`` 11 cycles after its beat is taken, when the output is free and ``m_result_tready`` is high. The limit is 12 cycles.
 
 When ``m_result_tready`` is low, results wait in the tiles' result queues and the top's buffers. Each tile's queue has 16 entries. ``s_fail_tready`` falls early enough that no result is ever lost, whatever the pattern of ``m_result_tready``.
 

@@ -32,7 +32,7 @@ Data flow
 
 The top registers each beat at the south edge and sends lanes j and j+4 up the spine to row j, where one spine register feeds the two tiles of the row. Each tile takes one record or configuration word every cycle and never stalls. Its results leave through a 16-entry queue, come back down the spine through one register for each row, and meet in a round-robin merge at the north end, followed by the output register.
 
-The record path inside a tile has five stages.
+The record path inside a tile has six stages.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,10 @@ The record path inside a tile has five stages.
      - compares bank and row with every row entry, bank and column with every column entry, and the full address with every single-bit entry, and does the same with every entry that U writes in the same cycle, so that each record sees the tables in stream order; picks free entries; registers one-hot hit and partner vectors
    * - U (update)
      - increments the saturating counter of each entry that the record hits, ORs the DQ mask, allocates, promotes and clears entries, and increments the record's histogram bin
+   * - E (evaluate)
+     - computes the condition of each of the 16 templates on every item the record moved, from its new count and DQ width
    * - C (classify)
-     - evaluates the 16 templates on every item the record moved, with partners, and tests and sets the reported bits
+     - combines the conditions with the partners' conditions, tests and sets the reported bits, and forms the result word
    * - Q (queue)
      - writes the result queue, whose head register drives the tile's result port
 
@@ -57,7 +59,7 @@ The background sweep runs beside the record path in a three-stage pipeline of it
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A record that crosses a threshold passes ten registers on its way to the output: the input register, the row's spine register, I, M, U, C, Q, the result spine register, the merge buffer and the output register. Its result therefore leaves 10 cycles after its beat is taken, within the limit of 12, when the output is free.
+A record that crosses a threshold passes eleven registers on its way to the output: the input register, the row's spine register, I, M, U, E, C, Q, the result spine register, the merge buffer and the output register. Its result therefore leaves 11 cycles after its beat is taken, within the limit of 12, when the output is free. The evaluate stage was split from classify so that the condition test and the write-back of the reported bits each fit in one cycle.
 
 Every tile takes a record in every cycle while ``s_fail_tready`` is high, so the block sustains eight records a cycle, which is 7.2 G records/s at 900 MHz.
 
@@ -66,7 +68,7 @@ Result flow control
 
 A registered ready signal cannot cross the spine, because a word would be lost or repeated whenever ``m_result_tready`` changes while words are in flight. The result port of each tile therefore runs on credits. The merge holds a buffer of two words for each tile and returns one ``res_credit`` pulse for each word that it pops. A tile starts with two credits after reset, spends one for each word it sends and sends only while it holds one, so a buffer can never overflow.
 
-A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 10 free entries. After ``rec_hold`` rises, at most eight more records can still produce a result: six are between the top's input register and C (input register, spine register, I, M, U, C), and two more beats are taken before the registered ``s_fail_tready`` falls. The remaining two entries are margin. Each record gives at most one word. The sweep pauses while ``rec_hold`` is high, so it adds no word then.
+A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 11 free entries. After ``rec_hold`` rises, at most nine more records can still produce a result: seven are between the top's input register and C (input register, spine register, I, M, U, E, C), and two more beats are taken before the registered ``s_fail_tready`` falls. The remaining two entries are margin. Each record gives at most one word. The sweep pauses while ``rec_hold`` is high, so it adds no word then.
 
 Tile tables and sizing
 ----------------------
@@ -78,20 +80,20 @@ Tile tables and sizing
 
    * - Item
      - Bits each
-     - Count at 24 entries
+     - Count at 16 entries
      - Flops
    * - single-bit entry
      - valid 1, bank 4, row 16, column 12, count 8, mask 32, condition 16, reported 16
-     - 24
-     - 2,520
+     - 16
+     - 1,680
    * - row entry
      - valid 1, bank 4, row 16, count 8, mask 32, condition 16, reported 16
-     - 24
-     - 2,232
+     - 16
+     - 1,488
    * - column entry
      - valid 1, bank 4, column 12, count 8, mask 32, condition 16, reported 16
-     - 24
-     - 2,136
+     - 16
+     - 1,424
    * - histogram bin
      - count 8, condition 16, reported 16
      - 64
@@ -109,7 +111,7 @@ Tile tables and sizing
      - 264
      - 264
 
-Together with about 700 pipeline and control flops, a tile holds about 11,700 flops at 24 entries. This is more than the plan's first estimate of 7,000, which left out the condition and reported bits.
+With the pipeline and control flops, the synthesized tile holds 8,758 flops and about 42,500 cells at 16 entries, against 54,091 cells at 24 entries. The plan's estimate of 26,000 cells left out the condition and reported bits, which with their set, clear and read logic make up most of the difference. The tile's ceiling is 52,000 cells.
 
 Clocks
 ------
@@ -172,7 +174,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about ``11,700 / 8``, or 1,460 flops each at 24 entries, and they set the shift time. The top holds about 3,430 flops, of which the test clock controller's are not scanned, so its six chains are about 570 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
+Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about 8,758 / 8, or 1,095 flops each, and they set the shift time. The top holds about 3,430 flops, of which the test clock controller's are not scanned, so its six chains are about 570 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
 
 Chain ``8t + c`` is chain c of tile t, and chains 64 to 69 are the top's. A chain of tile t shifts on the phase of its row, which is t mod 4. The top's chains shift in slot 0 with row 0.
 

@@ -36,3 +36,13 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      -
      -
      - 6,067
+   * - `tile-place-16 <tile-place-16.rst>`_
+     - tile
+     - 2704626
+     - detailed placement
+     - +0.9
+     - 0.0
+     - -2.6
+     - 0
+     -
+     - 7,044

@@ -1,0 +1,171 @@
+# Top flow
+
+TOP_DIR ?= build/fpc_top
+TOP_HASH := $(TOP_DIR)/hash
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_THREADS := 4
+TOP_CLOCK_PS := 1111
+TOP_PLACE_DENSITY ?= 0.35
+
+# Layers: M8 and M9 carry only the power grid
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+
+# Constraints: the flow file when it exists, else the functional mode
+TOP_SDC ?= $(firstword $(wildcard constraints/fpc_top_flow.sdc) constraints/fpc_top_func.sdc)
+
+# Sources from the design description, globs expanded
+TOP_RTL ?= $(shell $(PYTHON) -c 'import glob, json; print(" ".join(f for p in json.load(open("designs/fpc_top.json"))["files"] for f in sorted(glob.glob(p))))')
+
+# Tile views, written from the tile's latest database
+TILE_DIR ?= build/fpc_tile
+TILE_VIEWS ?= $(TILE_DIR)/views
+TILE_VIEW_SOURCE ?= $(firstword $(wildcard $(TILE_DIR)/6_final.odb $(TILE_DIR)/5_route.odb $(TILE_DIR)/4_cts.odb $(TILE_DIR)/3_place.odb))
+TILE_VIEW_SPEF ?= $(if $(findstring 6_final,$(TILE_VIEW_SOURCE)),$(wildcard $(TILE_DIR)/6_final.spef))
+TILE_VIEW_PROPAGATED := $(if $(findstring 3_place,$(TILE_VIEW_SOURCE)),0,1)
+TOP_TILE_LEF := $(TILE_VIEWS)/fpc_tile.lef
+TOP_TILE_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/fpc_tile_$(corner).lib)
+
+TOP_ENV := $(FLOW_ENV) \
+  THREADS=$(TOP_THREADS) \
+  FLOW_SDC=$(TOP_SDC) \
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  TILE_LEF=$(TOP_TILE_LEF) \
+  TILE_LIB_SS=$(TILE_VIEWS)/fpc_tile_SS.lib \
+  TILE_LIB_FF=$(TILE_VIEWS)/fpc_tile_FF.lib
+
+$(TOP_HASH) $(TOP_LOGS) $(TOP_DIR)/reports:
+	mkdir -p $@
+
+# Stage hash: $(1) stage, $(2) input files, $(3) settings
+define top_hash
+$(TOP_HASH)/$(1).sha: FORCE $(2) | $(TOP_HASH)
+	@$(PYTHON) flow/stamp.py $$@ $(2) $(foreach setting,$(3),--setting "$(setting)=$($(setting))")
+endef
+
+# Run one stage: $(1) log name, $(2) command
+define top_run
+$(TOP_ENV) $(2) > $(TOP_LOGS)/$(1).log 2>&1 || (tail -30 $(TOP_LOGS)/$(1).log; exit 1)
+endef
+
+
+# Tile views, one openroad session for each corner
+TILE_VIEW_LIBS_SS := $(WC_NLDM_LIB_FILES)
+TILE_VIEW_LIBS_TT := $(TC_NLDM_LIB_FILES)
+TILE_VIEW_LIBS_FF := $(BC_NLDM_LIB_FILES)
+# The tile database is hashed but is no prerequisite, so that asking for the
+# views never starts the tile flow.
+$(TOP_HASH)/tile_views.sha: FORCE | $(TOP_HASH)
+	@test -n "$(TILE_VIEW_SOURCE)" || (echo "views: no tile database in $(TILE_DIR)"; exit 1)
+	@$(PYTHON) flow/stamp.py $@ $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) flow/tile_views.tcl \
+	  --setting "TILE_VIEW_PROPAGATED=$(TILE_VIEW_PROPAGATED)"
+$(TOP_TILE_LEF) $(TOP_TILE_LIBS) &: $(TOP_HASH)/tile_views.sha | $(TOP_LOGS)
+	@for corner in SS TT FF; do \
+	  echo "views: $$corner from $(TILE_VIEW_SOURCE)"; \
+	  case $$corner in SS) libs="$(TILE_VIEW_LIBS_SS)";; TT) libs="$(TILE_VIEW_LIBS_TT)";; FF) libs="$(TILE_VIEW_LIBS_FF)";; esac; \
+	  $(TOP_ENV) STAGE_INPUT=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=$$corner \
+	    VIEW_LIBS="$$libs" VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_PROPAGATED=$(TILE_VIEW_PROPAGATED) \
+	    VIEW_LEF=$$(test $$corner = SS && echo 1 || echo 0) \
+	    $(OPENROAD) -exit -no_init flow/tile_views.tcl > $(TOP_LOGS)/tile_views_$$corner.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/tile_views_$$corner.log; exit 1); \
+	done
+
+
+# Synthesis of the top's own logic, the tiles as black boxes
+$(eval $(call top_hash,1_synth,$(TOP_RTL) flow/top_synth.tcl,TOP_CLOCK_PS SYNTH_DONT_USE WC_NLDM_LIB_FILES))
+$(TOP_DIR)/1_synth.v: $(TOP_HASH)/1_synth.sha | $(TOP_LOGS)
+	@echo "top: synthesis"
+	@$(call top_run,1_synth,STAGE_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" CLOCK_PS=$(TOP_CLOCK_PS) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" DFF_LIB="$(word 1,$(WC_NLDM_DFF_LIB_FILE))" \
+	  ABC_DRIVER="$(ABC_DRIVER_CELL)" ABC_LOAD=$(ABC_LOAD_IN_FF) \
+	  TIEHI="$(TIEHI_CELL_AND_PORT)" TIELO="$(TIELO_CELL_AND_PORT)" MIN_BUF="$(MIN_BUF_CELL_AND_PORTS)" \
+	  $(YOSYS) -c flow/top_synth.tcl)
+	@grep " cells$$\|Chip area" $(TOP_DIR)/1_synth_stat.txt
+
+# Die, tiles and rows
+$(eval $(call top_hash,2_1_floorplan,$(TOP_DIR)/1_synth.v $(TOP_TILE_LEF) flow/top_floorplan.tcl,FLOW_LEFS))
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_HASH)/2_1_floorplan.sha
+	@echo "top: floorplan"
+	@$(call top_run,2_1_floorplan,STAGE_INPUT=$(TOP_DIR)/1_synth.v STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/top_floorplan.tcl)
+	@grep "^floorplan" $(TOP_LOGS)/2_1_floorplan.log
+
+# Pins
+$(eval $(call top_hash,2_2_pins,$(TOP_DIR)/2_1_floorplan.odb flow/top_pins.py,))
+$(TOP_DIR)/2_2_pins.odb: $(TOP_HASH)/2_2_pins.sha
+	@echo "top: pins"
+	@$(call top_run,2_2_pins,STAGE_INPUT=$(TOP_DIR)/2_1_floorplan.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -python -exit flow/top_pins.py)
+	@grep "^pins" $(TOP_LOGS)/2_2_pins.log
+
+# Taps and power grid
+$(eval $(call top_hash,2_3_pdn,$(TOP_DIR)/2_2_pins.odb flow/top_pdn.tcl,))
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_HASH)/2_3_pdn.sha
+	@echo "top: power grid"
+	@$(call top_run,2_3_pdn,STAGE_INPUT=$(TOP_DIR)/2_2_pins.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/top_pdn.tcl)
+	@grep "^pdn\|PSM-0040\|PSM-0069" $(TOP_LOGS)/2_3_pdn.log
+
+# Spine regions
+$(eval $(call top_hash,2_floorplan,$(TOP_DIR)/2_3_pdn.odb flow/top_spine.py,))
+$(TOP_DIR)/2_floorplan.odb: $(TOP_HASH)/2_floorplan.sha
+	@echo "top: spine regions"
+	@$(call top_run,2_4_spine,STAGE_INPUT=$(TOP_DIR)/2_3_pdn.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -python -exit flow/top_spine.py)
+	@grep "^spine" $(TOP_LOGS)/2_4_spine.log
+
+# Global placement
+$(eval $(call top_hash,3_1_gplace,$(TOP_DIR)/2_floorplan.odb flow/top_load.tcl flow/top_gplace.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_PLACE_DENSITY TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS FLOW_DONT_USE))
+$(TOP_DIR)/3_1_gplace.odb: $(TOP_HASH)/3_1_gplace.sha
+	@echo "top: global placement"
+	@$(call top_run,3_1_gplace,STAGE_INPUT=$(TOP_DIR)/2_floorplan.odb STAGE_OUTPUT=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  $(OPENROAD) -exit -no_init flow/top_gplace.tcl)
+
+# Port buffers and repair
+$(eval $(call top_hash,3_2_resize,$(TOP_DIR)/3_1_gplace.odb flow/top_load.tcl flow/top_resize.tcl $(TOP_SDC) $(TOP_TILE_LIBS),FLOW_DONT_USE))
+$(TOP_DIR)/3_2_resize.odb: $(TOP_HASH)/3_2_resize.sha
+	@echo "top: repair"
+	@$(call top_run,3_2_resize,STAGE_INPUT=$(TOP_DIR)/3_1_gplace.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/top_resize.tcl)
+
+# Detailed placement
+$(eval $(call top_hash,3_place,$(TOP_DIR)/3_2_resize.odb flow/top_load.tcl flow/top_dplace.tcl,))
+$(TOP_DIR)/3_place.odb: $(TOP_HASH)/3_place.sha
+	@echo "top: detailed placement"
+	@$(call top_run,3_3_detail,STAGE_INPUT=$(TOP_DIR)/3_2_resize.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/top_dplace.tcl)
+
+# Placed timing, worst paths and cell counts
+$(eval $(call top_hash,3_report,$(TOP_DIR)/3_place.odb flow/top_load.tcl flow/top_report.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
+$(TOP_DIR)/reports/3_place_timing.txt: $(TOP_HASH)/3_report.sha | $(TOP_DIR)/reports
+	@echo "top: placed report"
+	@$(call top_run,3_report,STAGE_INPUT=$(TOP_DIR)/3_place.odb REPORT_DIR=$(TOP_DIR)/reports STAGE=3_place \
+	  $(OPENROAD) -exit -no_init flow/top_report.tcl)
+	@grep "^report" $(TOP_LOGS)/3_report.log
+
+# Layout picture
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/top_image.tcl
+	@echo "top: picture"
+	@$(call top_run,3_image,STAGE_INPUT=$(TOP_DIR)/3_place.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/top_image.tcl)
+
+# Bump feed points for the IR analysis
+$(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/2_floorplan.odb flow/top_bump_sources.py
+	@echo "top: bump sources"
+	@$(call top_run,bump_sources,STAGE_INPUT=$(TOP_DIR)/2_floorplan.odb SOURCES=$@ \
+	  $(OPENROAD) -python -exit flow/top_bump_sources.py)
+	@grep "^bumps" $(TOP_LOGS)/bump_sources.log
+
+.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check
+tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-report: $(TOP_DIR)/reports/3_place_timing.txt
+top-image: $(TOP_DIR)/3_place.png
+top-sources: $(TOP_DIR)/bump_sources.toml
+
+# Floorplan check of the placed top
+top-check: $(TOP_DIR)/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_top_floorplan.py $(TOP_DIR)/3_place.odb

@@ -1,0 +1,21 @@
+# Top session setup
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# Load SS for setup and SS and FF for hold, each with the tile's own view
+define_corners SS FF
+foreach lib [concat $::env(LIB_SS) $::env(TILE_LIB_SS)] {
+  read_liberty -corner SS $lib
+}
+foreach lib [concat $::env(LIB_FF) $::env(TILE_LIB_FF)] {
+  read_liberty -corner FF $lib
+}
+
+# Read the previous stage and the constraints
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(FLOW_SDC)
+
+# Set the wire model, the cells that stay unused and the layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

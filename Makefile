@@ -8,14 +8,13 @@ export THREADS
 -include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: help model-test cases bench lint early-tile early-top ci signoff
+.PHONY: help model-test cases bench lint early-tile early-top ci
 
 help:
 	@echo "make ci          checks that CI runs (lock, design, bench, mutants, tile to global placement, early, floorplan)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make tile-place  tile flow through detailed placement"
 	@echo "make top-place   top flow through detailed placement"
-	@echo "make signoff     every level from a clean checkout to GDS, then signoff"
 
 # Reference model
 model-test:
@@ -33,10 +32,10 @@ bench:
 	signoff run signoff/fpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 
 # Early checks on each level
-early-tile: build/fpc_tile/3_place.odb
+early-tile: tile-place
 	signoff run signoff/fpc_tile.toml --early build/fpc_tile/3_place.odb
 
-early-top: build/fpc_top/1_synth.v
+early-top: top-synth
 	signoff run signoff/fpc_top.toml --early build/fpc_top/1_synth.v
 
 ci:

@@ -36,12 +36,12 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - The sweep read a reported bit two stages before setting it, so a record and the sweep both reported one bin.
      - medium
      - The sweep tests and sets reported bits in its last stage, in the cycle of C, and C wins a tie.
-     - bench run ``config``: record and sweep meeting on one entry and one bin, with the shape counters checked
+     - bench run ``sweep``: record and sweep meeting on one row entry and on one bin, with the shape counters checked
    * - DR-06
      - A registered ready across the spine repeats or loses words when ``m_result_tready`` changes.
      - high
      - Credit flow between the tiles and the merge, two words of buffer for each tile.
-     - bench run ``stalls``: random and burst stalls with every tile reporting
+     - bench run ``stalls``: random, burst and held-low stalls with every tile reporting
    * - DR-07
      - Every record incremented its bin, so one failing line also showed as blocks.
      - medium
@@ -51,12 +51,12 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - Tap gates with their test enable on ``scan_en`` pass no shift phase.
      - high
      - The tap gates' test enables are tied low.
-     - staggered-shift simulation on the final netlist
+     - clock-structure test (RTL): each row gets its phase, 2.5 ns apart. The staggered-shift simulation on the final netlist is not built yet
    * - DR-09
      - The timer sees ``clk_core`` through each tap's idle gate and checks every path against the falling edge.
      - medium
      - Case analysis holds each tap's idle gate at 0 in every mode, with its reason.
-     - sign-off timing in every mode
+     - early sign-off checks of both levels (exceptions, constraints) in every mode. Full timing is not run yet
    * - DR-10
      - Status reads were not throttled, so words were lost with ``m_result_tready`` low.
      - medium
@@ -66,37 +66,37 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - ``s_fail_tready`` fell one cycle after reset, so a beat was taken into registers being reset.
      - medium
      - The synchronizer output drives the ``s_fail_tready`` register, and everything else takes reset one stage later.
-     - bench run ``reset``: core reset alone in mid-traffic, and an access in the first cycle after
+     - bench run ``core_reset``: core reset alone in mid-traffic, and an access in the first cycle after
    * - DR-12
      - A tile outline sized from the synthesized area routes at 62 to 78% utilization.
      - high
      - The core is the scan netlist's cell area times 1.13, divided by 0.57, corrected by the first placed run.
-     - the project's floorplan check on the placed tile
+     - the project's floorplan check on the placed tile (53.8% placed). The routed figure is not measured yet
    * - DR-13
      - One IR source point for each bump reads about 3.3% drop in the top.
      - medium
      - The drop is split 0.4% to the tile and 2.0% to the top, and each bump is given as source points under its pad.
-     - IR at both levels for both workloads
+     - IR at both levels for both workloads, not run yet
    * - DR-14
      - Match logic beside the spine puts about 1,890 nets across one vertical cut.
      - medium
      - Each table's comparators and counters sit beside its entries.
-     - the tile's global-route congestion map
+     - the tile's global-route estimate after placement, with no overflow
    * - DR-15
      - Chain lengths within 2% across all 70 chains cannot hold without added logic.
      - medium
      - The 2% is held at each level, and the specification states both lengths.
-     - the project's chain-length check at each level
+     - the project's chain-length check, passing on the placed tile. The top's chains are not stitched yet
    * - DR-16
      - Slot 0 carries a tile pair and the top, about 27% of the flops.
      - low
      - None, because each chain must stay in one clock group.
-     - shift-workload IR at the top
+     - shift-workload IR at the top, not run yet
    * - SR-1
      - Shift cannot stop without a pulse reaching rows whose ``scan_en`` is already low, because the four phases follow each other with no gap.
      - high
      - The test clock controller drives an internal shift enable, which rises before the first phase 0 pulse and falls after the last phase 3 pulse.
-     - staggered-shift simulation on the final netlist, with a capture between loads
+     - clock-structure test (RTL): the shift enable is high at every pulse of each load, including the last row 3 pulse, and low at the one capture pulse. It fails on a controller that drops the enable early
    * - SR-2
      - A column match on a single-bit entry that U clears by promotion moved the record into an unrelated row entry.
      - high
@@ -111,14 +111,14 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - The sweep can set the reported bit of a new entry that reused the slot.
      - medium
      - The sweep drops an item that a record counts, allocates or clears while the sweep holds it, or that a configuration word changes.
-     - bench run ``config``: a promoted entry's slot reused during a sweep
+     - bench run ``sweep``: a promoted entry's slot reused during a sweep
    * - SR-5
      - A rewritten template stays silent on items that reported under its old setting.
      - medium
      - A template write clears that template's condition and reported bits on every item.
-     - bench run ``config``: a rewritten template reports again
+     - bench run ``sweep``: a rewritten template reports again
    * - SR-6
      - The scan ports run on divided clocks but the tester cannot see which ``scan_clk`` cycle is slot 0.
      - medium
      - The output ``scan_slot`` marks slot 0, and the scan ports are constrained against the phase of their row.
-     - sign-off timing in shift mode, and the staggered-shift simulation
+     - clock-structure test (RTL): ``scan_slot`` is high exactly in slot 0. The early sign-off check holds the scan ports' budgets against their row's phase in shift mode

@@ -22,10 +22,20 @@ if {$::env(VIEW_PROPAGATED)} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# Annotate parasitics
+# Annotate parasitics from the tile's own SPEF, by extraction of a routed
+# database, or by the placement estimate
 source $::env(PLATFORM_DIR)/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -46,3 +46,13 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      -
      - 7,044
+   * - `top-place <top-place.rst>`_
+     - top
+     - 51529ed
+     - detailed placement
+     - -0.6
+     - -0.0006
+     - -7.8
+     - 71
+     -
+     - 1,992

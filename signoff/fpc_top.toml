@@ -90,9 +90,9 @@ load_ff = 4.0
 # Hardened tile
 [[macro]]
 name = "fpc_tile"
-lef = "build/fpc_tile/fpc_tile.lef"
+lef = "build/fpc_tile/views/fpc_tile.lef"
 gds = "build/fpc_tile/6_final.gds"
-lib = { slow = "build/fpc_tile/fpc_tile_SS.lib", typical = "build/fpc_tile/fpc_tile_TT.lib", fast = "build/fpc_tile/fpc_tile_FF.lib" }
+lib = { slow = "build/fpc_tile/views/fpc_tile_SS.lib", typical = "build/fpc_tile/views/fpc_tile_TT.lib", fast = "build/fpc_tile/views/fpc_tile_FF.lib" }
 
 # Activity for power
 [power]

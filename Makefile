@@ -2,16 +2,12 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-THREADS ?= 8
-export THREADS
-
 -include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: help model-test cases bench lint early-tile early-top ci
+.PHONY: help model-test cases bench lint early-tile early-top
 
 help:
-	@echo "make ci          checks that CI runs (lock, design, bench, mutants, tile to global placement, early, floorplan)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make tile-place  tile flow through detailed placement"
 	@echo "make top-place   top flow through detailed placement"
@@ -38,5 +34,3 @@ early-tile: tile-place
 early-top: top-synth
 	signoff run signoff/fpc_top.toml --early build/fpc_top/1_synth.v
 
-ci:
-	bash scripts/ci.sh

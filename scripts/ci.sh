@@ -45,7 +45,7 @@ function_start=$SECONDS
 function_job=$!
 
 step tile-lock signoff_step build/ci/tile_lock.log run signoff/fpc_tile.toml --only lock,design --out build/signoff/ci_tile_function
-step tile-flow make tile-place THREADS=8
+step tile-flow make tile-place
 step tile-early signoff_step build/ci/tile_early.log run signoff/fpc_tile.toml --early build/fpc_tile/3_place.odb
 step tile-floorplan make tile-check
 step top-synth make top-synth

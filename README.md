@@ -36,13 +36,13 @@ You need the tools of the `chip` machine image: OpenROAD, Yosys with read_slang,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, lock, design, bench and mutants, the tile flow through global placement, the early checks of both levels, and the floorplan and scan check |
+| `bash scripts/ci.sh` | the checks that CI runs: model tests, the clock-structure test, lock, design, bench and mutants, the tile flow through detailed placement, the early checks of both levels, and the floorplan and scan check |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make tile-place`, `make top-place` | each level's flow through detailed placement |
 | `make tile-check`, `make top-check` | the project's floorplan and scan checks on each placed level |
 | `bash scripts/clocking_test.sh` | the RTL test of the root multiplexer, the test clock controller and the taps |
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. Build output goes to `build/`, which may be a link to a cache folder.
+The test command is `bash scripts/ci.sh`, which `.ci/run` calls after installing pytest. It calls make itself, because the platform's make settings add their libraries again in a nested make. Build output goes to `build/`, which may be a link to a cache folder.
 
 ## Documents
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, and rows SR-1 to SR-6 from the second.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,8 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - medium
      - The output ``scan_slot`` marks slot 0, and the scan ports are constrained against the phase of their row.
      - clock-structure test (RTL): ``scan_slot`` is high exactly in slot 0. The early sign-off check holds the scan ports' budgets against their row's phase in shift mode
+   * - FS-1
+     - A block template with a threshold of 0 fires on every bin in the RTL, because the RTL treats every bin as valid, while the interface and the model count only bins with a nonzero count.
+     - low
+     - Open. No case uses a threshold of 0 yet, so the bench does not show the difference.
+     - none yet

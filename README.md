@@ -30,6 +30,14 @@ Figures come from the run named in each row, recorded in `runs/`. Slacks are at 
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 17 of 30, and 19 of 20 | listed in `signoff/pending` |
 
 
+## Open items
+
+- The bench catches 17 of the 30 mutants drawn over all modules, against 26. The control draw passes (19 of 20).
+- A block template with a threshold of 0 fires on every bin in the RTL but on none in the model (design review row FS-1).
+- The tile reads -37 ps after a global-route estimate. The top's global route leaves 71 overflows in the spine.
+- The top's own scan chains are not inserted, and hold is not repaired at either level.
+- Clock trees, routing, GDS, the hand-off views, IR drop for both workloads, flat timing, the staggered-shift simulation on the final netlist and the four-state simulation are not done.
+
 ## Using the repository
 
 You need the tools of the `chip` machine image: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. You also need `signoff`, the project's sign-off command, which judges every level and whose verdict alone signs the design off. It is not part of this repository.

@@ -6,7 +6,7 @@ Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. I
 
 The picture is the placed top of run `top-place` (commit 51529ed): the west tiles on the left, the east tiles mirrored on the right, and the spine cells between them.
 
-The design is not signed off. Both levels are placed at 900 MHz. Clock trees, routing, GDS, IR analysis and the full sign-off run are not done yet, and `make signoff` does not exist yet. The status of each target is below, and the open items are listed in `signoff/pending`.
+The design is not signed off. Both levels are placed at 900 MHz. Clock trees, routing, GDS, IR analysis and the full sign-off run are not done yet, and `make signoff` does not exist yet. The status of each target is below, with the open items after it.
 
 ## Targets
 
@@ -27,12 +27,11 @@ Figures come from the run named in each row, recorded in `runs/`. Slacks are at 
 | chain lengths | within 2% at each level | tile: 8 chains within 2%; top: not stitched yet | `tile-place-16` |
 | hold in shift across every phase boundary | no violation | not run | |
 | cells | tile 52,000, top 30,000 | tile 42,540 synthesized, 44,343 placed; top 12,885 placed | `tile-synth-16`, `top-place` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 17 of 30, and 19 of 20 | listed in `signoff/pending` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 18 of 20 | CI run of `bash scripts/ci.sh`, commit 9fa9174 |
 
 
 ## Open items
 
-- The bench catches 17 of the 30 mutants drawn over all modules, against 26. The control draw passes (19 of 20).
 - A block template with a threshold of 0 fires on every bin in the RTL but on none in the model (design review row FS-1).
 - The tile reads -37 ps after a global-route estimate. The top's global route leaves 71 overflows in the spine.
 - The top's own scan chains are not inserted, and hold is not repaired at either level.

@@ -45,6 +45,7 @@ FLAG_WORKLOAD_FIGURE = 2
 LINE_BITS = 560
 STIM_DEPTH = 16384
 EXPECT_DEPTH = 65536
+RACE_MAX = 512
 TYPE_WORD = 1
 TYPE_KEY = 2
 
@@ -76,6 +77,7 @@ class Case:
         self.uncertain = 0
         self.in_flight = []
         self.race_start = 0
+        self.race_count = 0
 
     # stimulus lines
 
@@ -324,14 +326,21 @@ class Case:
 
     def race(self, guard=16):
         self.race_start = self.line(OP_RACE, guard << 8)
+        self.race_count = 0
 
-    def race_record(self, tile, record, kind, offset, position=None):
-        """Record raced against the sweep. With a place in the pass, the path that reports is fixed."""
+    def race_record(self, tile, record, kind, offset, position=None, bystander=False):
+        """Record raced against the sweep. With a place in the pass, the path that reports is fixed.
+
+        A bystander counts its U cycle from the sweep's last stage on the item at that place.
+        """
+        self.race_count += 1
+        if self.race_count > RACE_MAX:
+            raise ValueError(f"{self.name}: more than {RACE_MAX} records in one race")
         bank, row, column, dq = record
         words = {tile: fm.record_lane(bank, row, column, dq)}
         arg = (kind & 0xF) << 4 | (offset & 0xFF) << 8
         if position is not None:
-            arg |= 2 | (position & 0xFF) << 16
+            arg |= 2 | (4 if bystander else 0) | (position & 0xFF) << 16
         self.beat(1 << tile, self.lanes_for(words), op=OP_RACE_RECORD, arg=arg)
         self.estimate += self.period if position is None else 2
 
@@ -952,6 +961,9 @@ def strict_races(case, entries):
     for e in range(entries):
         case.records({j: singles[j][e] + (0,) for j in all_tiles()})
 
+    # a first miss of the full list, so that the bystanders' misses give no word
+    case.records({j: (13, base_rows[j] + 0x1000, column(j, 0x1F0), 0) for j in all_tiles()})
+
     # raced single-bit entries two counts above the feeders, the calibration entry out of reach
     for step in range(7):
         for e in range(entries):
@@ -987,15 +999,25 @@ def strict_races(case, entries):
             case.template(all_tiles(), 1 + index + 4 * number, True, shape, threshold + number)
         case.race()
         for j in all_tiles():
+            places = []
             for turn, e in enumerate(raced[j]):
-                case.race_record(j, singles[j][e] + (0,), fm.KIND_SINGLE, line_offsets[turn], e)
+                offset = line_offsets[turn % len(line_offsets)]
+                case.race_record(j, singles[j][e] + (0,), fm.KIND_SINGLE, offset, e)
                 case.race_record(j, (rows[j][e][0], rows[j][e][1], column(j, 0x1B0 + number), 0),
-                                 fm.KIND_ROW, line_offsets[turn], entries + e)
+                                 fm.KIND_ROW, offset, entries + e)
                 case.race_record(j, (columns[j][e][0], base_rows[j] + 0xE0 + number, columns[j][e][1], 0),
-                                 fm.KIND_COLUMN, line_offsets[turn], 2 * entries + e)
+                                 fm.KIND_COLUMN, offset, 2 * entries + e)
+                places += [(offset, place) for place in (e, entries + e, 2 * entries + e)]
             for k, e in enumerate(feeders[j]):
                 case.race_record(j, singles[j][e] + (0,), fm.KIND_BIN, bin_offsets[k],
                                  3 * entries + 8 * k + j)
+                places.append((bin_offsets[k], 3 * entries + 8 * k + j))
+
+            # Bystanders miss the full list and count the spare bin in the cycle in which the
+            # sweep's last stage holds an item that the sweep must report.
+            for serial, (offset, place) in enumerate(p for p in places if p[0] >= 3):
+                case.race_record(j, (13, base_rows[j] + 0x1100 + 0x10 * number + serial, column(j, 0x1C0), 0),
+                                 fm.KIND_SINGLE, 0, place, bystander=True)
         case.settle()
         case.keys_for(0)
     case.status()

@@ -27,7 +27,7 @@ Figures come from the run named in each row, recorded in `runs/`. Slacks are at 
 | chain lengths | within 2% at each level | tile: 8 chains within 2%; top: not stitched yet | `tile-place-16` |
 | hold in shift across every phase boundary | no violation | not run | |
 | cells | tile 52,000, top 30,000 | tile 42,540 synthesized, 44,343 placed; top 12,885 placed | `tile-synth-16`, `top-place` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 18 of 20 | CI run of `bash scripts/ci.sh`, commit 9fa9174 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 18 of 20 | `signoff --only lock,design,bench,mutants`, commit a65ea33 |
 
 
 ## Open items

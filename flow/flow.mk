@@ -29,4 +29,5 @@ FLOW_ENV := env \
 .PHONY: FORCE
 FORCE:
 
+include flow/gds.mk
 include flow/fpc_tile.mk

@@ -119,6 +119,51 @@ $(TILE_DIR)/3_place.odb: $(TILE_HASH)/3_place.sha
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/detail_place.tcl > $(TILE_LOGS)/3_4_detail.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/3_4_detail.log; exit 1)
 
+# Clock tree, setup and hold repair
+TILE_BACK_ENV = $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+$(eval $(call tile_hash,4_cts,$(TILE_DIR)/3_place.odb flow/load.tcl flow/cts.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_CTS_ROOT_BUF TILE_CTS_BUFS TILE_HOLD_MARGIN FLOW_DONT_USE))
+$(TILE_DIR)/4_cts.odb: $(TILE_HASH)/4_cts.sha | $(TILE_DIR)/reports
+	@echo "tile: clock tree"
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/3_place.odb STAGE_OUTPUT=$@ \
+	  CTS_ROOT_BUF=$(TILE_CTS_ROOT_BUF) CTS_BUFS="$(TILE_CTS_BUFS)" \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl > $(TILE_LOGS)/4_cts.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/4_cts.log; exit 1)
+	@grep "^worst slack\|^tns" $(TILE_LOGS)/4_cts.log | tail -3
+
+# Global routing
+$(eval $(call tile_hash,5_1_grt,$(TILE_DIR)/4_cts.odb flow/load.tcl flow/load_built.tcl flow/global_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_GRT_ADJUSTMENT TILE_HOLD_MARGIN TILE_SIGNAL_LAYERS))
+$(TILE_DIR)/5_1_grt.odb: $(TILE_HASH)/5_1_grt.sha | $(TILE_DIR)/reports
+	@echo "tile: global routing"
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/4_cts.odb STAGE_OUTPUT=$@ \
+	  GRT_LAYERS=$(TILE_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TILE_GRT_ADJUSTMENT) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl > $(TILE_LOGS)/5_1_grt.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/5_1_grt.log; exit 1)
+	@grep "^worst slack\|^tns\|Total overflow\|GRT-0096" $(TILE_LOGS)/5_1_grt.log | tail -5
+
+# Detailed routing and fill
+$(eval $(call tile_hash,5_route,$(TILE_DIR)/5_1_grt.odb flow/load.tcl flow/load_built.tcl flow/detail_route.tcl,TILE_SIGNAL_LAYERS))
+$(TILE_DIR)/5_route.odb: $(TILE_HASH)/5_route.sha | $(TILE_DIR)/reports
+	@echo "tile: detailed routing"
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_1_grt.odb STAGE_OUTPUT=$@ FILL_CELLS="$(FILL_CELLS)" \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/detail_route.tcl > $(TILE_LOGS)/5_route.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/5_route.log; exit 1)
+	@grep "DRT-0199\|violations\|ANT-0002" $(TILE_LOGS)/5_route.log | tail -4
+
+# Extraction, hand-off netlist and parasitics
+$(eval $(call tile_hash,6_final,$(TILE_DIR)/5_route.odb flow/load.tcl flow/load_built.tcl flow/final.tcl $(TILE_SDC),))
+$(TILE_DIR)/6_final.odb: $(TILE_HASH)/6_final.sha | $(TILE_DIR)/reports
+	@echo "tile: final"
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_route.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/final.tcl > $(TILE_LOGS)/6_final.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/6_final.log; exit 1)
+	@grep "^final" $(TILE_LOGS)/6_final.log
+
+# Stream out
+$(eval $(call tile_hash,6_gds,$(TILE_DIR)/6_final.odb flow/gds.mk,))
+$(TILE_DIR)/6_final.gds: $(TILE_HASH)/6_gds.sha
+	@echo "tile: GDS"
+	@$(call stream_gds,fpc_tile,$(TILE_DIR),$(TILE_LOGS)/6_gds.log)
+
 # Placed timing and congestion
 $(eval $(call tile_hash,3_report,$(TILE_DIR)/3_place.odb flow/load.tcl flow/report.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_MAX_FANOUT))
 $(TILE_DIR)/reports/3_place_timing.txt: $(TILE_HASH)/3_report.sha | $(TILE_DIR)/reports
@@ -137,13 +182,18 @@ $(TILE_DIR)/3_place.png: $(TILE_HASH)/3_image.sha
 	  || (tail -30 $(TILE_LOGS)/3_image.log; exit 1)
 	@grep "^save_image" $(TILE_LOGS)/3_image.log
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-final tile-gds
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-gplace: $(TILE_DIR)/3_1_gplace.odb
 tile-place: $(TILE_DIR)/3_place.odb
 tile-report: $(TILE_DIR)/reports/3_place_timing.txt
 tile-image: $(TILE_DIR)/3_place.png
+tile-cts: $(TILE_DIR)/4_cts.odb
+tile-grt: $(TILE_DIR)/5_1_grt.odb
+tile-route: $(TILE_DIR)/5_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
+tile-gds: $(TILE_DIR)/6_final.gds
 
 # Floorplan and scan check of the placed tile
 tile-check: $(TILE_DIR)/3_place.odb

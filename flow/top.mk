@@ -6,6 +6,11 @@ TOP_LOGS := $(TOP_DIR)/logs
 TOP_THREADS := 4
 TOP_CLOCK_PS := 1111
 TOP_PLACE_DENSITY ?= 0.35
+TOP_CHAINS := 6
+TOP_CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
+TOP_CTS_BUFS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_HOLD_MARGIN := 10
+TOP_GRT_ADJUSTMENT := 0.25
 
 # Layers: M8 and M9 carry only the power grid
 TOP_SIGNAL_LAYERS := M2-M7
@@ -91,11 +96,20 @@ $(TOP_DIR)/2_1_floorplan.odb: $(TOP_HASH)/2_1_floorplan.sha
 	  $(OPENROAD) -exit -no_init flow/top_floorplan.tcl)
 	@grep "^floorplan" $(TOP_LOGS)/2_1_floorplan.log
 
+# Scan flop swap, the test clock controller left out
+$(eval $(call top_hash,2_1_scan,$(TOP_DIR)/2_1_floorplan.odb flow/top_scan_swap.py,))
+$(TOP_DIR)/2_1_scan.odb: $(TOP_HASH)/2_1_scan.sha
+	@echo "top: scan swap"
+	@$(call top_run,2_1_scan,STAGE_INPUT=$(TOP_DIR)/2_1_floorplan.odb STAGE_OUTPUT=$@ \
+	  SCAN_ENABLE_NET=shift_enable SCAN_EXCLUDE=u_test_clock_ctrl. \
+	  $(OPENROAD) -python -exit flow/top_scan_swap.py)
+	@grep "^scan_swap" $(TOP_LOGS)/2_1_scan.log
+
 # Pins
-$(eval $(call top_hash,2_2_pins,$(TOP_DIR)/2_1_floorplan.odb flow/top_pins.py,))
+$(eval $(call top_hash,2_2_pins,$(TOP_DIR)/2_1_scan.odb flow/top_pins.py,))
 $(TOP_DIR)/2_2_pins.odb: $(TOP_HASH)/2_2_pins.sha
 	@echo "top: pins"
-	@$(call top_run,2_2_pins,STAGE_INPUT=$(TOP_DIR)/2_1_floorplan.odb STAGE_OUTPUT=$@ \
+	@$(call top_run,2_2_pins,STAGE_INPUT=$(TOP_DIR)/2_1_scan.odb STAGE_OUTPUT=$@ \
 	  $(OPENROAD) -python -exit flow/top_pins.py)
 	@grep "^pins" $(TOP_LOGS)/2_2_pins.log
 
@@ -122,11 +136,20 @@ $(TOP_DIR)/3_1_gplace.odb: $(TOP_HASH)/3_1_gplace.sha
 	@$(call top_run,3_1_gplace,STAGE_INPUT=$(TOP_DIR)/2_floorplan.odb STAGE_OUTPUT=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(OPENROAD) -exit -no_init flow/top_gplace.tcl)
 
+# Scan stitching
+$(eval $(call top_hash,3_1_stitch,$(TOP_DIR)/3_1_gplace.odb flow/top_scan_stitch.py,TOP_CHAINS))
+$(TOP_DIR)/3_1_stitch.odb: $(TOP_HASH)/3_1_stitch.sha
+	@echo "top: scan stitching"
+	@$(call top_run,3_1_stitch,STAGE_INPUT=$(TOP_DIR)/3_1_gplace.odb STAGE_OUTPUT=$@ \
+	  CHAINS=$(TOP_CHAINS) FIRST_CHAIN=64 ASYNC_PORTS=rst_n CLOCK_TAP=u_tap_top.u_combine CHAIN_FILE=$(TOP_DIR)/scan_chains.txt \
+	  $(OPENROAD) -python -exit flow/top_scan_stitch.py)
+	@grep "^scan_stitch" $(TOP_LOGS)/3_1_stitch.log
+
 # Port buffers and repair
-$(eval $(call top_hash,3_2_resize,$(TOP_DIR)/3_1_gplace.odb flow/top_load.tcl flow/top_resize.tcl $(TOP_SDC) $(TOP_TILE_LIBS),FLOW_DONT_USE))
+$(eval $(call top_hash,3_2_resize,$(TOP_DIR)/3_1_stitch.odb flow/top_load.tcl flow/top_resize.tcl $(TOP_SDC) $(TOP_TILE_LIBS),FLOW_DONT_USE))
 $(TOP_DIR)/3_2_resize.odb: $(TOP_HASH)/3_2_resize.sha
 	@echo "top: repair"
-	@$(call top_run,3_2_resize,STAGE_INPUT=$(TOP_DIR)/3_1_gplace.odb STAGE_OUTPUT=$@ \
+	@$(call top_run,3_2_resize,STAGE_INPUT=$(TOP_DIR)/3_1_stitch.odb STAGE_OUTPUT=$@ \
 	  $(OPENROAD) -exit -no_init flow/top_resize.tcl)
 
 # Detailed placement
@@ -157,7 +180,45 @@ $(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/2_floorplan.odb flow/top_bump_sources.p
 	  $(OPENROAD) -python -exit flow/top_bump_sources.py)
 	@grep "^bumps" $(TOP_LOGS)/bump_sources.log
 
-.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check
+# Back end: clock tree, routing, extraction and stream-out
+TOP_BACK := REPORT_DIR=$(TOP_DIR)/reports HOLD_MARGIN=$(TOP_HOLD_MARGIN) LOAD_SCRIPT=flow/top_load.tcl
+$(eval $(call top_hash,4_cts,$(TOP_DIR)/3_place.odb flow/top_load.tcl flow/top_cts.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_CTS_ROOT_BUF TOP_CTS_BUFS TOP_HOLD_MARGIN))
+$(TOP_DIR)/4_cts.odb: $(TOP_HASH)/4_cts.sha | $(TOP_DIR)/reports
+	@echo "top: clock tree"
+	@$(call top_run,4_cts,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/3_place.odb STAGE_OUTPUT=$@ \
+	  CTS_ROOT_BUF=$(TOP_CTS_ROOT_BUF) CTS_BUFS="$(TOP_CTS_BUFS)" \
+	  $(OPENROAD) -exit -no_init flow/top_cts.tcl)
+	@grep "^worst slack\|^tns" $(TOP_LOGS)/4_cts.log | tail -3
+
+$(eval $(call top_hash,5_1_grt,$(TOP_DIR)/4_cts.odb flow/top_load.tcl flow/load_built.tcl flow/global_route.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_GRT_ADJUSTMENT TOP_HOLD_MARGIN TOP_SIGNAL_LAYERS))
+$(TOP_DIR)/5_1_grt.odb: $(TOP_HASH)/5_1_grt.sha | $(TOP_DIR)/reports
+	@echo "top: global routing"
+	@$(call top_run,5_1_grt,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/4_cts.odb STAGE_OUTPUT=$@ \
+	  GRT_LAYERS=$(TOP_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
+	  $(OPENROAD) -exit -no_init flow/global_route.tcl)
+	@grep "^worst slack\|^tns\|Total overflow\|GRT-0096" $(TOP_LOGS)/5_1_grt.log | tail -5
+
+$(eval $(call top_hash,5_route,$(TOP_DIR)/5_1_grt.odb flow/top_load.tcl flow/load_built.tcl flow/detail_route.tcl,TOP_SIGNAL_LAYERS))
+$(TOP_DIR)/5_route.odb: $(TOP_HASH)/5_route.sha | $(TOP_DIR)/reports
+	@echo "top: detailed routing"
+	@$(call top_run,5_route,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_1_grt.odb STAGE_OUTPUT=$@ FILL_CELLS="$(FILL_CELLS)" \
+	  $(OPENROAD) -exit -no_init flow/detail_route.tcl)
+	@grep "DRT-0199\|violations\|ANT-0002" $(TOP_LOGS)/5_route.log | tail -4
+
+$(eval $(call top_hash,6_final,$(TOP_DIR)/5_route.odb flow/top_load.tcl flow/load_built.tcl flow/final.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
+$(TOP_DIR)/6_final.odb: $(TOP_HASH)/6_final.sha | $(TOP_DIR)/reports
+	@echo "top: final"
+	@$(call top_run,6_final,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_route.odb STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/final.tcl)
+	@grep "^final" $(TOP_LOGS)/6_final.log
+
+$(eval $(call top_hash,6_gds,$(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/gds.mk,))
+$(TOP_DIR)/6_final.gds: $(TOP_HASH)/6_gds.sha
+	@echo "top: GDS"
+	@$(call stream_gds,fpc_top,$(TOP_DIR),$(TOP_LOGS)/6_gds.log,$(TILE_DIR)/6_final.gds,$(TOP_TILE_LEF))
+
+
+.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts top-grt top-route top-final top-gds
 tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -165,6 +226,11 @@ top-place: $(TOP_DIR)/3_place.odb
 top-report: $(TOP_DIR)/reports/3_place_timing.txt
 top-image: $(TOP_DIR)/3_place.png
 top-sources: $(TOP_DIR)/bump_sources.toml
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 # Floorplan check of the placed top
 top-check: $(TOP_DIR)/3_place.odb

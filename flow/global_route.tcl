@@ -1,0 +1,31 @@
+# Global routing and repair
+source flow/load_built.tcl
+set report_dir $::env(REPORT_DIR)
+
+# Route with a quarter of each layer held back for the detailed router
+set_global_routing_layer_adjustment $::env(GRT_LAYERS) $::env(GRT_ADJUSTMENT)
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew and load, then timing, on routed parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(STAGE_OUTPUT)

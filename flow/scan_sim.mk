@@ -1,0 +1,28 @@
+# Scan shift simulation
+PYTHON ?= python3
+SCAN_SIM_DIR ?= build/scansim
+
+# Netlists: the signed-off ones when they exist, else the latest database
+SCAN_SIM_TILE ?= $(firstword $(wildcard build/signoff/fpc_tile/layout/final.v build/fpc_tile/6_final.odb \
+  build/fpc_tile/5_route.odb build/fpc_tile/4_cts.odb build/fpc_tile/3_place.odb))
+SCAN_SIM_TOP ?= $(firstword $(wildcard build/signoff/fpc_top/layout/final.v build/fpc_top/6_final.odb \
+  build/fpc_top/5_route.odb build/fpc_top/4_cts.odb build/fpc_top/3_place.odb build/fpc_top/1_synth.v))
+SCAN_SIM_SEED ?= 1
+
+# Shift activity for the IR analysis
+SCAN_ACTIVITY_FORMAT ?= vcd
+SCAN_ACTIVITY_SHIFTS ?= 100
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top scan-activity
+scan-sim: scan-sim-tile scan-sim-top
+
+scan-sim-tile:
+	$(PYTHON) scripts/scan_sim.py --tile "$(SCAN_SIM_TILE)" --seed $(SCAN_SIM_SEED) --out $(SCAN_SIM_DIR)/tile
+
+scan-sim-top:
+	$(PYTHON) scripts/scan_sim.py --tile "$(SCAN_SIM_TILE)" --top "$(SCAN_SIM_TOP)" --seed $(SCAN_SIM_SEED) \
+	  --out $(SCAN_SIM_DIR)/top
+
+scan-activity:
+	$(PYTHON) scripts/scan_sim.py --tile "$(SCAN_SIM_TILE)" --seed $(SCAN_SIM_SEED) --out $(SCAN_SIM_DIR)/activity \
+	  --activity $(SCAN_ACTIVITY_FORMAT) --activity-shifts $(SCAN_ACTIVITY_SHIFTS)

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 .PHONY: help model-test cases bench lint early-tile early-top
 

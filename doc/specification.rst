@@ -244,18 +244,18 @@ Inside the tile the data flows away from the spine side and back. The ingress an
    * - Pins
      - Edge
      - Window
-   * - ``rec_*``, ``rst_n``, ``scan_en``
+   * - ``rec_*`` (``rec_hold`` included), ``rst_n``
      - spine side
      - lower half
-   * - ``res_*``, ``rec_hold``
+   * - ``res_*``
      - spine side
      - upper half
-   * - ``clk``
+   * - ``clk``, ``scan_en``
      - spine side
      - mid-height
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[c]``, ``scan_out[c]``
      - spine side
-     - beside ``clk``
+     - the eighth of the height in which chain c is stitched, ``scan_in`` at its lower end and ``scan_out`` at its upper end
    * - ``xbus_in``
      - south
      - outer 40% of the width

@@ -18,9 +18,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb
 
 # Repair setup at SS, then hold at SS and FF with margin for flat timing
-repair_timing -setup -verbose
+# Setup repair is bounded here, since the routed parasitics of the next stage move the paths again.
+repair_timing -setup -max_iterations $::env(SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 optimize_mirroring

@@ -120,8 +120,8 @@ $(TILE_DIR)/3_place.odb: $(TILE_HASH)/3_place.sha
 	  || (tail -30 $(TILE_LOGS)/3_4_detail.log; exit 1)
 
 # Clock tree, setup and hold repair
-TILE_BACK_ENV = $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports HOLD_MARGIN=$(TILE_HOLD_MARGIN)
-$(eval $(call tile_hash,4_cts,$(TILE_DIR)/3_place.odb flow/load.tcl flow/cts.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_CTS_ROOT_BUF TILE_CTS_BUFS TILE_HOLD_MARGIN FLOW_DONT_USE))
+TILE_BACK_ENV = $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports HOLD_MARGIN=$(TILE_HOLD_MARGIN) SETUP_ITERATIONS=$(TILE_SETUP_ITERATIONS)
+$(eval $(call tile_hash,4_cts,$(TILE_DIR)/3_place.odb flow/load.tcl flow/cts.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_CTS_ROOT_BUF TILE_CTS_BUFS TILE_HOLD_MARGIN TILE_SETUP_ITERATIONS FLOW_DONT_USE))
 $(TILE_DIR)/4_cts.odb: $(TILE_HASH)/4_cts.sha | $(TILE_DIR)/reports
 	@echo "tile: clock tree"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/3_place.odb STAGE_OUTPUT=$@ \
@@ -131,7 +131,7 @@ $(TILE_DIR)/4_cts.odb: $(TILE_HASH)/4_cts.sha | $(TILE_DIR)/reports
 	@grep "^worst slack\|^tns" $(TILE_LOGS)/4_cts.log | tail -3
 
 # Global routing
-$(eval $(call tile_hash,5_1_grt,$(TILE_DIR)/4_cts.odb flow/load.tcl flow/load_built.tcl flow/global_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_GRT_ADJUSTMENT TILE_HOLD_MARGIN TILE_SIGNAL_LAYERS))
+$(eval $(call tile_hash,5_1_grt,$(TILE_DIR)/4_cts.odb flow/load.tcl flow/load_built.tcl flow/global_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_GRT_ADJUSTMENT TILE_HOLD_MARGIN TILE_SETUP_ITERATIONS TILE_SIGNAL_LAYERS))
 $(TILE_DIR)/5_1_grt.odb: $(TILE_HASH)/5_1_grt.sha | $(TILE_DIR)/reports
 	@echo "tile: global routing"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/4_cts.odb STAGE_OUTPUT=$@ \

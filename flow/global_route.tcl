@@ -15,7 +15,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
+repair_timing -setup -max_iterations $::env(SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

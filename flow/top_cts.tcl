@@ -22,7 +22,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup at SS, then hold at SS and FF
-repair_timing -setup -verbose
+repair_timing -setup -max_iterations $::env(SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

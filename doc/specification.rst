@@ -234,7 +234,7 @@ The channels between the tiles of a column are 8 um, within the limit of 10 um. 
 Tile
 ~~~~
 
-Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The tile's core is therefore the scan netlist's cell area times 1.13, divided by 0.57, at an aspect of about 1:1.6. The first placed run corrects this estimate, and the outline follows the measured utilization.
+Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The first estimate of the core was the scan netlist's cell area times 1.13, divided by 0.57, at an aspect of about 1:1.6. The first clock-tree run took the tile from 53.8% to 57.2% before any repair, so the outline now allows 1.19 for growth.
 
 Inside the tile the data flows away from the spine side and back. The ingress and the result queue sit next to the spine-side pins. Each table's comparators and counters sit beside its entries, so that only the registered record, the hit and partner lines and the write data cross the tile from the spine side (about 250 nets rather than the 1,900 stored address bits). The template unit, sweep and configuration registers lie toward the outer edge.
 

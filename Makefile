@@ -26,7 +26,7 @@ lint:
 
 # Sign-off function checks
 bench:
-	signoff run signoff/fpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/fpc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Early checks on each level
 early-tile: tile-place

@@ -1523,6 +1523,19 @@ def build_overflow(entries):
         case.records({j: (j % 4, 0x7000 + 0x33 * i, 0xB00 + 0x7 * i, 1) for j in all_tiles()})
     case.drain()
 
+    # a single-bit count saturates, and its promotion carries 255 into the new row or column entry
+    case.table_clear(all_tiles())
+    disable_all(case)
+    for step in range(300):
+        case.records({j: (j, 0x0A0A + j, 0x0A0, 1 << step % 32) for j in all_tiles()})
+    case.drain()
+    case.template(all_tiles(), 0, True, fm.SINGLE, 255, 32)
+    case.template(all_tiles(), 1, True, fm.ROW, 255, 32)
+    case.template(all_tiles(), 2, True, fm.COLUMN, 255, 32)
+    case.settle()
+    case.records({j: (j, 0x0A0A + j, 0x0A1, 0) if j < 4 else (j, 0x0B0B, 0x0A0, 0) for j in all_tiles()})
+    case.drain()
+
     # free entries taken lowest first
     free_entry_order(case, entries)
     case.end()

@@ -36,11 +36,12 @@ mkdir -p build/ci
 
 step model python3 -m pytest -q tests/test_model.py
 step clocking bash scripts/clocking_test.sh
+step fourstate bash scripts/fourstate.sh
 
 # Run the function checks beside the flow, since both take minutes
 echo "=== function: started in the background, log build/ci/function.log"
 function_start=$SECONDS
-( signoff_step build/ci/function.log run signoff/fpc_top.toml --only lock,design,bench,mutants -j 4 \
+( signoff_step build/ci/function.log run signoff/fpc_top.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_function > /dev/null 2>&1; echo $? > build/ci/function.status ) &
 function_job=$!
 

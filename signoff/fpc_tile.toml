@@ -34,6 +34,12 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Activity for power, from tile 0 during the top's fail storm
+[power]
+workload = "test=workload"
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"
+
 # Scan inserted by the flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,5 @@
 # Top sign-off
-include = "signoff/fpc_top.limits.toml"
+include = ["signoff/fpc_top.limits.toml", "signoff/fpc_top_bumps.toml"]
 design = "designs/fpc_top.json"
 patience = 4
 
@@ -99,6 +99,11 @@ lib = { slow = "build/fpc_tile/views/fpc_tile_SS.lib", typical = "build/fpc_tile
 workload = "test=workload"
 from_ns = "storm_start_ns"
 to_ns = "storm_end_ns"
+
+# Bump feed points, written by flow/top_bump_sources.py from the floorplan
+[[rebuilt]]
+committed = "signoff/fpc_top_bumps.toml"
+built = "build/fpc_top/bump_sources.toml"
 
 # Scan inserted by the flow
 [[inserted]]

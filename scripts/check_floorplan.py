@@ -164,8 +164,8 @@ note_routing(report, block, TOP_LAYER)
 check_slvt(report, block)
 
 
-# Find the bus registers from the bus inputs, through at most one repeater
-def register_of(net, depth=2):
+# Find the bus registers from the bus inputs, through repair and hold buffers
+def register_of(net, depth=12):
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():

@@ -7,6 +7,14 @@ source flow/top_load.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set clock_nets [list root_clk top_clk u_tap_row0.tap_clk u_tap_row1.tap_clk u_tap_row2.tap_clk u_tap_row3.tap_clk]
+
+# Add the branch behind each functional clock gate, which gets no tree unless it is listed
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_tap_* [$inst getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: [llength $clock_nets] clock nets"
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 report_clock_skew

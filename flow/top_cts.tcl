@@ -9,14 +9,17 @@ estimate_parasitics -placement
 set clock_nets [list root_clk top_clk u_tap_row0.tap_clk u_tap_row1.tap_clk u_tap_row2.tap_clk u_tap_row3.tap_clk]
 
 # Add the branch behind each functional clock gate, which gets no tree unless it is listed
+# The gates count as macros to the tree builder. Its default clusters them over up to 290 um of
+# the spine, which ran one branch 150 um north and back, so the clusters are kept small.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_tap_* [$inst getName]]} {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 puts "cts: [llength $clock_nets] clock nets"
-clock_tree_synthesis -clk_nets $clock_nets -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) \
-  -sink_clustering_enable -apply_ndr none -repair_clock_nets
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) \
+  -sink_clustering_enable -macro_clustering_max_diameter 20 -macro_clustering_size 2 -balance_levels \
+  -apply_ndr none -repair_clock_nets
 report_clock_skew
 
 # Legalize the tree's buffers and let the port budgets follow the tree

@@ -13,6 +13,12 @@ set_case_analysis 1 [get_ports test_mode]
 # falling edge of scan_clk.
 set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_inverse/GCLK u_tap_row1.u_gate_inverse/GCLK u_tap_row2.u_gate_inverse/GCLK u_tap_row3.u_gate_inverse/GCLK}]
 
+# The shift enable falls at the start of a drain cycle, 10 ns before the capture pulse, and rises
+# at a slot 1 edge, and no tap pulses at either edge, as the clock-structure test asserts. Check
+# its hold against the capture edge before, so that the timer does not take the edge that
+# changes it for one that pulses.
+set_multicycle_path 1 -hold -from [get_cells {u_test_clock_ctrl.shift_enable*}]
+
 source constraints/fpc_top_common.sdc
 set outside [at_mean_arrival scan_clk]
 

@@ -10,6 +10,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 # the falling edge of clk_core.
 set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_inverse/GCLK u_tap_row1.u_gate_inverse/GCLK u_tap_row2.u_gate_inverse/GCLK u_tap_row3.u_gate_inverse/GCLK}]
 
+# The shift enable changes only at a scan_clk edge that pulses no tap, 2.5 ns or more from any
+# pulse, and stays low in functional mode, as the clock-structure test asserts. Give its setup two
+# core cycles, near the 2.5 ns it has in test, and check its hold against the edge before, so that
+# repair does not buffer a net of 3,400 scan enables for a race that cannot occur.
+set_multicycle_path 2 -setup -from [get_cells {u_test_clock_ctrl.shift_enable*}]
+set_multicycle_path 2 -hold -from [get_cells {u_test_clock_ctrl.shift_enable*}]
+
 source constraints/fpc_top_common.sdc
 set outside [at_mean_arrival clk_core]
 

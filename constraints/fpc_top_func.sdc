@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 # the falling edge of clk_core.
 set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_inverse/GCLK u_tap_row1.u_gate_inverse/GCLK u_tap_row2.u_gate_inverse/GCLK u_tap_row3.u_gate_inverse/GCLK}]
 
+# The test clock controller is held in reset while test_mode is low, so its shift enable stays
+# low, as the clock-structure test asserts in every functional window.
+set_false_path -from [get_cells {u_test_clock_ctrl.shift_enable*}]
+
 source constraints/fpc_top_common.sdc
 set outside [at_mean_arrival clk_core]
 

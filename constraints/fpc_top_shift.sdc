@@ -21,6 +21,12 @@ set_case_analysis 1 [get_ports test_mode]
 # gate of each tap low, or each row is timed against both edges of scan_clk.
 set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_inverse/GCLK u_tap_row2.u_gate_inverse/GCLK u_tap_row1.u_gate_plain/GCLK u_tap_row3.u_gate_plain/GCLK}]
 
+# The shift enable rises at a slot 1 edge of a cycle without pulses and falls at the start of the
+# drain cycle, so no tap pulses at an edge that changes it, as the clock-structure test asserts.
+# Check its hold against the phase edge before, so that the timer does not take the edge that
+# changes it for one that pulses.
+set_multicycle_path 1 -hold -from [get_cells {u_test_clock_ctrl.shift_enable*}]
+
 source constraints/fpc_top_common.sdc
 set slot [at_mean_arrival scan_clk]
 set row0 [at_mean_arrival shift_ph0]

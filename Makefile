@@ -5,13 +5,15 @@ SHELL := /bin/bash
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/scan_sim.mk
 
-.PHONY: help model-test cases bench lint early-tile early-top
+.PHONY: help model-test cases bench lint early-tile early-top signoff
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make tile-place  tile flow through detailed placement"
 	@echo "make top-place   top flow through detailed placement"
+	@echo "make signoff     every level to GDS, sign-off and the project's own checks"
 
 # Reference model
 model-test:
@@ -35,3 +37,8 @@ early-tile: tile-place
 early-top: top-synth
 	signoff run signoff/fpc_top.toml --early build/fpc_top/1_synth.v
 
+
+# Every level from the sources to GDS, then sign-off and the project's own checks
+# The steps run from a clean environment, since the kit's settings append to exported variables.
+signoff:
+	env -i PATH="$$PATH" HOME="$$HOME" $(if $(PDK_ROOT),PDK_ROOT=$(PDK_ROOT)) bash scripts/signoff.sh

@@ -10,10 +10,9 @@ SCAN_SIM_TOP ?= $(firstword $(wildcard build/signoff/fpc_top/layout/final.v buil
 SCAN_SIM_SEED ?= 1
 
 # Shift activity for the IR analysis
-SCAN_ACTIVITY_FORMAT ?= vcd
-SCAN_ACTIVITY_SHIFTS ?= 100
+SCAN_VCD_SHIFTS ?= 100
 
-.PHONY: scan-sim scan-sim-tile scan-sim-top scan-activity
+.PHONY: scan-sim scan-sim-tile scan-sim-top scan-vcd
 scan-sim: scan-sim-tile scan-sim-top
 
 scan-sim-tile:
@@ -23,6 +22,6 @@ scan-sim-top:
 	$(PYTHON) scripts/scan_sim.py --tile "$(SCAN_SIM_TILE)" --top "$(SCAN_SIM_TOP)" --seed $(SCAN_SIM_SEED) \
 	  --out $(SCAN_SIM_DIR)/top
 
-scan-activity:
-	$(PYTHON) scripts/scan_sim.py --tile "$(SCAN_SIM_TILE)" --seed $(SCAN_SIM_SEED) --out $(SCAN_SIM_DIR)/activity \
-	  --activity $(SCAN_ACTIVITY_FORMAT) --activity-shifts $(SCAN_ACTIVITY_SHIFTS)
+scan-vcd:
+	$(PYTHON) scripts/scan_sim.py --tile "$(SCAN_SIM_TILE)" --seed $(SCAN_SIM_SEED) --out $(SCAN_SIM_DIR)/vcd \
+	  --vcd $(SCAN_VCD_SHIFTS)

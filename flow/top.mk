@@ -10,6 +10,7 @@ TOP_CHAINS := 6
 TOP_CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
 TOP_CTS_BUFS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_HOLD_MARGIN := 10
+TOP_HOLD_BUFFER_PERCENT := 60
 TOP_SETUP_ITERATIONS := 100
 TOP_GRT_ADJUSTMENT := 0.25
 
@@ -182,8 +183,8 @@ $(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/2_floorplan.odb flow/top_bump_sources.p
 	@grep "^bumps" $(TOP_LOGS)/bump_sources.log
 
 # Back end: clock tree, routing, extraction and stream-out
-TOP_BACK := REPORT_DIR=$(TOP_DIR)/reports HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS) LOAD_SCRIPT=flow/top_load.tcl
-$(eval $(call top_hash,4_cts,$(TOP_DIR)/3_place.odb flow/top_load.tcl flow/top_cts.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_CTS_ROOT_BUF TOP_CTS_BUFS TOP_HOLD_MARGIN TOP_SETUP_ITERATIONS))
+TOP_BACK := REPORT_DIR=$(TOP_DIR)/reports HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) LOAD_SCRIPT=flow/top_load.tcl
+$(eval $(call top_hash,4_cts,$(TOP_DIR)/3_place.odb flow/top_load.tcl flow/top_cts.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_CTS_ROOT_BUF TOP_CTS_BUFS TOP_HOLD_MARGIN TOP_SETUP_ITERATIONS TOP_HOLD_BUFFER_PERCENT))
 $(TOP_DIR)/4_cts.odb: $(TOP_HASH)/4_cts.sha | $(TOP_DIR)/reports
 	@echo "top: clock tree"
 	@$(call top_run,4_cts,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/3_place.odb STAGE_OUTPUT=$@ \

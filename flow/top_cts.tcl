@@ -34,7 +34,7 @@ report_worst_slack -min -digits 1
 
 # Repair setup at SS, then hold at SS and FF
 repair_timing -setup -max_iterations $::env(SETUP_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -182,7 +182,14 @@ $(TILE_DIR)/3_place.png: $(TILE_HASH)/3_image.sha
 	  || (tail -30 $(TILE_LOGS)/3_image.log; exit 1)
 	@grep "^save_image" $(TILE_LOGS)/3_image.log
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-final tile-gds
+$(eval $(call tile_hash,6_image,$(TILE_DIR)/6_final.odb flow/save_image.py,))
+$(TILE_DIR)/6_final.png: $(TILE_HASH)/6_image.sha
+	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/6_final.odb IMAGE=$@ \
+	  $(OPENROAD) -python -exit flow/save_image.py > $(TILE_LOGS)/6_image.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/6_image.log; exit 1)
+	@grep "^save_image" $(TILE_LOGS)/6_image.log
+
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-final tile-gds tile-final-image
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-gplace: $(TILE_DIR)/3_1_gplace.odb
@@ -194,6 +201,7 @@ tile-grt: $(TILE_DIR)/5_1_grt.odb
 tile-route: $(TILE_DIR)/5_route.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
+tile-final-image: $(TILE_DIR)/6_final.png
 
 # Floorplan and scan check of the placed tile
 tile-check: $(TILE_DIR)/3_place.odb

@@ -33,6 +33,8 @@ fixed = (0xff, 0xa0, 0x20)
 kinds = [("SDF", (0x3c, 0x78, 0xd8)), ("ICG", (0xff, 0xe0, 0x40)), ("TAP", (0x40, 0x40, 0x48)),
          ("BUF", (0x40, 0xc0, 0x70)), ("INV", (0x40, 0xc0, 0x70)), ("TIE", (0xff, 0xff, 0xff))]
 for inst in block.getInsts():
+    if inst.getMaster().getType() == "CORE_SPACER":
+        continue
     box = inst.getBBox()
     name = inst.getMaster().getName()
     color = next((color for prefix, color in kinds if name.startswith(prefix)), (0x8a, 0x94, 0xa0))

@@ -40,6 +40,12 @@ workload = "test=workload"
 from_ns = "storm_start_ns"
 to_ns = "storm_end_ns"
 
+# Tile field of the result word
+[[allow]]
+what = "constant_output"
+names = ["res_data[58]", "res_data[59]", "res_data[60]"]
+reason = "the tile field of a result word is zero at the tile, and the top inserts each tile's index"
+
 # Scan inserted by the flow
 [[inserted]]
 hold = { scan_en = 0 }

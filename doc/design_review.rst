@@ -51,7 +51,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - Tap gates with their test enable on ``scan_en`` pass no shift phase.
      - high
      - The tap gates' test enables are tied low.
-     - clock-structure test (RTL): each row gets its phase, 2.5 ns apart. The staggered-shift simulation on the final netlist is not built yet
+     - clock-structure test (RTL): each row gets its phase, 2.5 ns apart. Staggered-shift simulation on the netlist (``make scan-sim``): on the placed top with the tile's clock-tree netlist, all 70 chains flush from all-zero, all-one and random starts, and each chain's ``scan_out`` moves only at its row's edge
    * - DR-09
      - The timer sees ``clk_core`` through each tap's idle gate and checks every path against the falling edge.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - A tile outline sized from the synthesized area routes at 62 to 78% utilization.
      - high
      - The core is the scan netlist's cell area times 1.13, divided by 0.57, corrected by the first placed run.
-     - the project's floorplan check on the placed tile (53.8% placed). The routed figure is not measured yet
+     - the project's floorplan check. The first clock-tree run measured 57.2% before repair, so the outline allows 1.19 for growth. The routed tile still reads 58.6%, because hold repair added 7,001 buffers behind a clock tree with 205 ps of skew, and stands open
    * - DR-13
      - One IR source point for each bump reads about 3.3% drop in the top.
      - medium
@@ -81,12 +81,12 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - Match logic beside the spine puts about 1,890 nets across one vertical cut.
      - medium
      - Each table's comparators and counters sit beside its entries.
-     - the tile's global-route estimate after placement, with no overflow
+     - the tile's global route after the clock tree and repair: no overflow on any layer (M3 at 68% of its capacity)
    * - DR-15
      - Chain lengths within 2% across all 70 chains cannot hold without added logic.
      - medium
      - The 2% is held at each level, and the specification states both lengths.
-     - the project's chain-length check, passing on the placed tile. The top's chains are not stitched yet
+     - the project's chain-length check at each level: the tile's 8 chains of 1,116 to 1,117 flops, the top's 6 chains of 569 to 570
    * - DR-16
      - Slot 0 carries a tile pair and the top, about 27% of the flops.
      - low

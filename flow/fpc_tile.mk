@@ -135,7 +135,7 @@ $(eval $(call tile_hash,5_1_grt,$(TILE_DIR)/4_cts.odb flow/load.tcl flow/load_bu
 $(TILE_DIR)/5_1_grt.odb: $(TILE_HASH)/5_1_grt.sha | $(TILE_DIR)/reports
 	@echo "tile: global routing"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/4_cts.odb STAGE_OUTPUT=$@ \
-	  GRT_LAYERS=$(TILE_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TILE_GRT_ADJUSTMENT) \
+	  GRT_LAYERS=$(TILE_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TILE_GRT_ADJUSTMENT) GRT_ITERATIONS=50 GRT_ALLOW_CONGESTION=0 \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl > $(TILE_LOGS)/5_1_grt.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/5_1_grt.log; exit 1)
 	@grep "^worst slack\|^tns\|Total overflow\|GRT-0096" $(TILE_LOGS)/5_1_grt.log | tail -5

@@ -4,7 +4,11 @@ set report_dir $::env(REPORT_DIR)
 
 # Route with a quarter of each layer held back for the detailed router
 set_global_routing_layer_adjustment $::env(GRT_LAYERS) $::env(GRT_ADJUSTMENT)
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+set route_args [list -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $report_dir/5_1_congestion.rpt -verbose]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  lappend route_args -allow_congestion
+}
+global_route {*}$route_args
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

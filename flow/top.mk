@@ -3,7 +3,7 @@
 TOP_DIR ?= build/fpc_top
 TOP_HASH := $(TOP_DIR)/hash
 TOP_LOGS := $(TOP_DIR)/logs
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_CLOCK_PS := 1111
 TOP_PLACE_DENSITY ?= 0.35
 TOP_CHAINS := 6
@@ -12,7 +12,7 @@ TOP_CTS_BUFS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_HOLD_MARGIN := 10
 TOP_HOLD_BUFFER_PERCENT := 60
 TOP_SETUP_ITERATIONS := 100
-TOP_GRT_ADJUSTMENT := 0.25
+TOP_GRT_ADJUSTMENT := 0.10
 
 # Layers: M8 and M9 carry only the power grid
 TOP_SIGNAL_LAYERS := M2-M7
@@ -196,7 +196,7 @@ $(eval $(call top_hash,5_1_grt,$(TOP_DIR)/4_cts.odb flow/top_load.tcl flow/load_
 $(TOP_DIR)/5_1_grt.odb: $(TOP_HASH)/5_1_grt.sha | $(TOP_DIR)/reports
 	@echo "top: global routing"
 	@$(call top_run,5_1_grt,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/4_cts.odb STAGE_OUTPUT=$@ \
-	  GRT_LAYERS=$(TOP_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
+	  GRT_LAYERS=$(TOP_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_ITERATIONS=10 GRT_ALLOW_CONGESTION=1 \
 	  $(OPENROAD) -exit -no_init flow/global_route.tcl)
 	@grep "^worst slack\|^tns\|Total overflow\|GRT-0096" $(TOP_LOGS)/5_1_grt.log | tail -5
 

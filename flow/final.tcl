@@ -6,6 +6,11 @@ set report_dir $::env(REPORT_DIR)
 # Join every supply pin to its rail
 global_connect
 
+# Write the hand-off files ahead of extraction, which drops the router's patches
+write_db $::env(STAGE_OUTPUT)
+write_verilog $stage_dir/6_final.v
+write_def $stage_dir/6_final.def
+
 # Extract and time the routed layout
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
@@ -19,7 +24,3 @@ puts [format "final: setup WNS %.1f ps, TNS %.1f ps at SS" \
 puts [format "final: hold WNS %.1f ps at SS, %.1f ps at FF" \
   [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] min]}] [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]]
 
-# Write the hand-off files
-write_db $::env(STAGE_OUTPUT)
-write_verilog $stage_dir/6_final.v
-write_def $stage_dir/6_final.def

@@ -56,7 +56,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - The timer sees ``clk_core`` through each tap's idle gate and checks every path against the falling edge.
      - medium
      - Case analysis holds each tap's idle gate at 0 in every mode, with its reason.
-     - early sign-off checks of both levels (exceptions, constraints) in every mode. Full timing is not run yet
+     - sign-off of the routed tile in func, capture and shift at SS and FF (every hold check met), and the early checks of the top (exceptions, constraints). The top is not routed yet
    * - DR-10
      - Status reads were not throttled, so words were lost with ``m_result_tready`` low.
      - medium
@@ -71,12 +71,12 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - A tile outline sized from the synthesized area routes at 62 to 78% utilization.
      - high
      - The core is the scan netlist's cell area times 1.13, divided by 0.57, corrected by the first placed run.
-     - the project's floorplan check. The first clock-tree run measured 57.2% before repair, so the outline allows 1.19 for growth. The routed tile still reads 58.6%, because hold repair added 7,001 buffers behind a clock tree with 205 ps of skew, and stands open
+     - the project's floorplan check. The first clock-tree run measured 57.2% before repair, so the outline allows 1.19 for growth. The routed tile still reads 58.7%, because hold repair added 7,001 buffers behind a clock tree with 205 ps of skew, and stands open
    * - DR-13
      - One IR source point for each bump reads about 3.3% drop in the top.
      - medium
      - The drop is split 0.4% to the tile and 2.0% to the top, and each bump is given as source points under its pad.
-     - IR at both levels for both workloads, not run yet
+     - IR of the routed tile: fail storm 0.35% on VDD, scan shift 0.067%, against 0.4%. The top is not routed yet
    * - DR-14
      - Match logic beside the spine puts about 1,890 nets across one vertical cut.
      - medium
@@ -91,7 +91,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - Slot 0 carries a tile pair and the top, about 27% of the flops.
      - low
      - None, because each chain must stay in one clock group.
-     - shift-workload IR at the top, not run yet
+     - shift-workload IR at the top. The top is not routed yet, so it is not run
    * - SR-1
      - Shift cannot stop without a pulse reaching rows whose ``scan_en`` is already low, because the four phases follow each other with no gap.
      - high
@@ -127,3 +127,23 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - low
      - Open. No case uses a threshold of 0 yet, so the bench does not show the difference.
      - none yet
+   * - FS-2
+     - The tree builder puts each clock gate's clock about 160 ps ahead of its registers, and the condition-bit gates took the sweep's write decision, which settles late. The first tree missed setup by 125 ps at those gates.
+     - high
+     - The gates open on the select alone, and the bits hold through their data path when the sweep drops its item.
+     - the bench (unchanged, passes) and the tile's clock-tree run
+   * - FS-3
+     - Registers behind the tile's 305 clock gates arrive up to 205 ps after the free ones. Hold repair adds 7,001 buffers, and setup in func misses by 34 ps.
+     - high
+     - Open. Five tree settings were tried without closing the gap. Grouping each gate's registers in placement, or computing the enables a cycle earlier, is the next step.
+     - the tile's clock-tree and sign-off runs
+   * - FS-4
+     - Extraction drops the router's patches, so a database written after it loses 11,817 minimum-area fixes and the stream-out joins away short paths.
+     - high
+     - The final stage writes the database, netlist and DEF ahead of extraction.
+     - sign-off's routing and lvs checks on the routed tile
+   * - FS-5
+     - The top's 6,051 hold buffers and its clock tree crowd the spine, and its global route ends with 4,791 overflows.
+     - high
+     - Open. Most hold buffers serve the stream inputs, whose minimum input delay counts from the mean register arrival.
+     - the top's global route

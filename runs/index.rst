@@ -56,3 +56,33 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 71
      -
      - 1,992
+   * - `tile-cts <tile-cts.rst>`_
+     - tile
+     - 01fad9b
+     - clock tree, before repair
+     - -68.1
+     - -71.1
+     - -51.5
+     -
+     -
+     - 7,634
+   * - `tile-route <tile-route.rst>`_
+     - tile
+     - 0cb0bef
+     - routed, signed off in every mode
+     - -34.3
+     - -4.2
+     - met
+     - 0
+     - 0 (router), see record
+     - 8,161
+   * - `top-cts <top-cts.rst>`_
+     - top
+     - e9bfeaa
+     - clock tree and repair, global route
+     - -160.6
+     - -8.8
+     - -31.5
+     - 4,791
+     -
+     -

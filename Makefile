@@ -6,6 +6,7 @@ SHELL := /bin/bash
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/scan_sim.mk
+-include flow/flat_timing.mk
 
 .PHONY: help model-test cases bench lint early-tile early-top signoff
 

@@ -39,7 +39,7 @@ Figures come from the run named in each row, recorded in `runs/`. Slacks are at 
 - One output pin of the tile exceeds its capacitance limit at TT and FF by 1 to 5%.
 - The tile views that the top was built with come from the tile's clock-tree database. `make signoff` writes them from the routed tile and rebuilds the top on them.
 - A block template with a threshold of 0 fires on every bin in the RTL but on none in the model (design review row FS-1).
-- Each item is listed with its figure in `signoff/pending`.
+- Each item is listed with its figure in `signoff/pending`. The project's own scripts on the final layouts are recorded in `runs/own-checks.rst`: the shift simulation passes on the routed tile and on the top with it, and flat timing waits for the routed top.
 
 ## Using the repository
 

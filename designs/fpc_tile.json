@@ -54,7 +54,18 @@
     "instance": "dut.u_tile_w0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=sweep",
+      "+test=config",
+      "+test=status",
+      "+test=overflow",
+      "+test=stalls +seed=1",
+      "+test=core_reset",
+      "+test=test_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,7 @@ The tile was taken from its clock tree (`tile-cts`) through global routing, repa
    cells          52,874 after the tree, 53,362 routed, SLVT 4.3%
    outline        core 93.096 x 149.310 um, die 93.960 x 150.390 um, utilization 58.7%
 
-The first sign-off run read the routed database written after extraction. Its routing check found 11,817 minimum-area misses on M2 and 9,757 corner-spacing misses where the router had found none, and noted that extraction drops the router's patches. The stream-out had also joined away 15 short M2 paths (gds/wires in lvs and drc). The final stage now writes the database, netlist and DEF ahead of extraction (commit 4a0d805), and the same routes were written out again. A second run of the layout checks on that database passed placement, structure, grid, routing and lvs.
+The first sign-off run read the routed database written after extraction. Its routing check found 11,817 minimum-area misses on M2 and 9,757 corner-spacing misses where the router had found none, and noted that extraction drops the router's patches. The stream-out had also joined away 15 short M2 paths (gds/wires in lvs and drc). The final stage now writes the database, netlist and DEF ahead of extraction (commit 4a0d805), and the same routes were written out again. A second run of the layout checks on that database passed placement, structure, grid, routing, lvs and drc.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The first sign-off run read the routed database written after extraction. Its ro
      - 7 of 7, with the constant field listed under ``[[allow]]``
    * - drc
      - 2 of 7 on 36 of 160 windows (M2.S.6 302, M3.S.6 1,292, V1.M2.EN.2 10,250, V1.S.3 13)
-     - see below
+     - 3 of 3
 
 Timing, power and IR come from the first run. The routes are the same in both, but the first run's parasitics lack the patches.
 

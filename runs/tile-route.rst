@@ -33,6 +33,16 @@ The first sign-off run read the routed database written after extraction. Its ro
      - 2 of 7 on 36 of 160 windows (M2.S.6 302, M3.S.6 1,292, V1.M2.EN.2 10,250, V1.S.3 13)
      - 3 of 3
 
+The first run ended as follows, and the second run cleared structure, routing, drc and lvs.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fpc_tile (not signed off): 19 passed; failed: mutants, structure, routing, drc, lvs, slack,
+   electrical, record
+   figures: core_area_um2=13900 cell_area_um2=8104.1 power_mw=11.515 setup_slack_ns=-0.034266 hold_slack_ns=0.003361
+
+The mutants check caught 13 of 30 and 11 of 20, because the tile's design description listed only the workload run. It now lists the same twelve runs as the top's, and the run of that check was not finished when this record was written. The record check failed because runs/signoff.csv has no row for the tile yet.
+
 Timing, power and IR come from the first run. The routes are the same in both, but the first run's parasitics lack the patches.
 
 .. list-table::

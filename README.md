@@ -6,7 +6,7 @@ Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. I
 
 The picture is the routed tile of run `tile-route` (commit 0cb0bef): flops in blue, clock and hold buffers in green, clock gates in yellow and the bus register region in orange, with the spine side on the right. The top after its clock tree is in `runs/top-cts.png`.
 
-The design is not signed off. The tile is routed and streamed to GDS at 900 MHz, and `signoff run` has been run on it in every mode. The top is placed, scanned and has its clock tree, but its global route ends with 4,791 overflows in the spine, so it has no detailed route, GDS or sign-off run yet. The status of each target is below, with the open items after it.
+The design is not signed off. The tile is routed and streamed to GDS at 900 MHz, and `signoff run` has been run on it in every mode: its layout, hold, IR and function checks pass, and setup in func misses by 34.3 ps. The top is placed, scanned and has its clock tree, but its global route ends with 4,791 overflows in the spine, so it has no detailed route, GDS or sign-off run yet. The status of each target is below, with the open items after it.
 
 RTL freeze is declared at commit 01fad9b. Later changes to the design go through the flow and its scripts, or as an ECO.
 

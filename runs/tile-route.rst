@@ -41,7 +41,7 @@ The first run ended as follows, and the second run cleared structure, routing, d
    electrical, record
    figures: core_area_um2=13900 cell_area_um2=8104.1 power_mw=11.515 setup_slack_ns=-0.034266 hold_slack_ns=0.003361
 
-The mutants check caught 13 of 30 and 11 of 20, because the tile's design description listed only the workload run. It now lists the same twelve runs as the top's, and the run of that check was not finished when this record was written. The record check failed because runs/signoff.csv has no row for the tile yet.
+The mutants check caught 13 of 30 and 11 of 20, because the tile's design description listed only the workload run. It now lists the same twelve runs as the top's, and a run of design, bench and mutants on that description caught 28 of 30 and 19 of 20 (commit 12247d7). The record check failed because runs/signoff.csv has no row for the tile yet.
 
 Timing, power and IR come from the first run. The routes are the same in both, but the first run's parasitics lack the patches.
 

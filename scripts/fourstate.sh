@@ -14,7 +14,7 @@ give_up() {
 }
 
 # Rename the kit's RVT models to the cell names that the RTL uses
-cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 [[ -d $cells ]] || give_up "no ASAP7 cell models under ${cells}, set FLOW_HOME"
 for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells/asap7sc7p5t_$file.v" > "$out/cells/$file.v"

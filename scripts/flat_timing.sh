@@ -28,11 +28,11 @@ skew_corner=${FLAT_SKEW_CORNER:-SS}
 skew_clock=${FLAT_SKEW_CLOCK:-clk_core}
 jobs=${FLAT_JOBS:-2}
 threads=${FLAT_THREADS:-2}
-memory_gb=${FLAT_MEMORY_GB:-16}
+# Cap each session's memory. A session with routed tiles peaks near 15 GB.
+memory_gb=${FLAT_MEMORY_GB:-20}
 sta=${STA:-sta}
 
-# Drivers without parasitics that are accepted, such as top-level input ports whose only
-# wire belongs to the package
+# Drivers without parasitics that are accepted, besides tie cells and outputs without a net
 unannotated_limit=${FLAT_UNANNOTATED_LIMIT:-0}
 
 spef=1
@@ -89,7 +89,7 @@ fi
 mkdir -p "$out"
 exec 9> "$out/.lock"
 flock -n 9 || { echo "flat timing: FAIL, another run is writing $out"; exit 2; }
-rm -f "$out"/*.result "$out"/*.partial "$out"/*.status "$out"/summary.csv
+rm -f "$out"/*.result "$out"/*.partial "$out"/*.status "$out"/*_skew.rpt "$out"/summary.csv
 [[ $spef -eq 1 ]] || echo "flat: TRIAL without parasitics (--no-spef): pin loads only, wires count as zero"
 [[ $propagated -eq 1 ]] || echo "flat: TRIAL with ideal clocks (--ideal-clocks): no clock tree, no skew"
 echo "flat: top $top_dir, block $block_dir, reports in $out"

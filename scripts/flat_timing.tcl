@@ -175,6 +175,7 @@ if {$parasitics} {
 # Report slack, worst paths and violating endpoints for each check of this corner
 foreach side $::env(FLAT_CHECKS) {
   set check [dict get {max setup min hold} $side]
+  # The timer returns seconds, and a slack of about 1e30 when no path is constrained
   set worst [sta::worst_slack_cmd $side]
   if {$worst > 1e-3} {
     give_up "no $check path is constrained"

@@ -227,7 +227,7 @@ Block
 
 The tiles sit in two columns of four with the spine between them. The west tiles are placed with their spine side to the east, and the east tiles are the same abstract placed with orientation MY. Fail records enter and results leave on each tile's spine-side edge.
 
-The spine carries the vertical nets of the records for the rows above any height and the results from the rows below it. Each row takes two lanes of 66 nets and returns two result ports of 65 nets plus the credit and hold lines, so any cut across the spine meets about 530 nets. M3, M5 and M7 give 27.8, 20.8 and 15.6 vertical tracks per um. At half of them for signals, the nets need 17 um, and the spine registers, the merge and the counters need room beside them, so the spine is 24 um wide.
+The spine carries the vertical nets of the records for the rows above any height and the results from the rows below it. Each row takes two lanes of 66 nets and returns two result ports of 65 nets plus the credit and hold lines, so any cut across the spine meets about 530 nets. M3, M5 and M7 give 27.8, 20.8 and 15.6 vertical tracks per um. At half of them for signals, the nets need 17 um, and the spine registers, the merge and the counters need room beside them. A spine of 24 um overflowed in global routing on M3 and M5 where the 504 result nets end in the merge and the shape counters, so the spine is 36 um wide.
 
 The channels between the tiles of a column are 8 um, within the limit of 10 um. They carry only the bus between adjacent tiles, which crosses on the tiles' own pins, and the scan and test nets toward the west edge.
 

@@ -25,11 +25,13 @@ set tile_height [expr {double([$tile getHeight]) / $dbu}]
 
 # Spine, channels and margins
 # The spine carries about 530 vertical nets at any height and the spine
-# cells beside them. The south margin (45 rows) carries the fail-stream
+# cells beside them. At 24 um, global routing overflowed on M3 and M5 where
+# the 504 result nets end in the merge and the shape counters, so the spine
+# is half as wide again. The south margin (45 rows) carries the fail-stream
 # fan-in from the pins under the inner edges of the bottom tiles, about 140
 # nets a side on half the M4 and M6 tracks. The north margin (24 rows) holds
 # the buffers of the bus outputs.
-set spine_width [snap_up 24.0 $site_width]
+set spine_width [snap_up 36.0 $site_width]
 set row_pitch [snap_up [expr {$tile_height + 8.0}] $row_height]
 set channel [expr {$row_pitch - $tile_height}]
 set south_margin [expr {45 * $row_height}]

@@ -14,6 +14,11 @@ write_def $stage_dir/6_final.def
 # Extract and time the routed layout
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
+
+# Read the SPEF back
+# Timed straight after extraction, the routed tile read 162 ps of setup
+# slack where sign-off and a session from the SPEF read -34 ps.
+read_spef $stage_dir/6_final.spef
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/6_final_timing.txt
 report_checks -path_delay min -scenes SS -group_path_count 10 -digits 1 > $report_dir/6_final_hold_ss.txt
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $report_dir/6_final_hold_ff.txt

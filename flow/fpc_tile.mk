@@ -149,11 +149,28 @@ $(TILE_DIR)/5_route.odb: $(TILE_HASH)/5_route.sha | $(TILE_DIR)/reports
 	  || (tail -30 $(TILE_LOGS)/5_route.log; exit 1)
 	@grep "DRT-0199\|violations\|ANT-0002" $(TILE_LOGS)/5_route.log | tail -4
 
+# Timing ECO: extraction in a session of its own, then threshold swaps on the failing paths
+$(eval $(call tile_hash,5_2_extract,$(TILE_DIR)/5_route.odb flow/load.tcl flow/load_built.tcl flow/extract.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),))
+$(TILE_DIR)/5_route.spef: $(TILE_HASH)/5_2_extract.sha
+	@echo "tile: extraction for the ECO"
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_route.odb SPEF_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/extract.tcl > $(TILE_LOGS)/5_2_extract.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/5_2_extract.log; exit 1)
+
+$(eval $(call tile_hash,5_2_eco,$(TILE_DIR)/5_route.odb $(TILE_DIR)/5_route.spef flow/load.tcl flow/load_built.tcl flow/tile_eco.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_ECO_ROUNDS))
+$(TILE_DIR)/5_2_eco.odb: $(TILE_HASH)/5_2_eco.sha | $(TILE_DIR)/reports
+	@echo "tile: timing ECO"
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_route.odb STAGE_OUTPUT=$@ ECO_SPEF=$(TILE_DIR)/5_route.spef \
+	  ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TILE_ECO_ROUNDS) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/tile_eco.tcl > $(TILE_LOGS)/5_2_eco.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/5_2_eco.log; exit 1)
+	@grep "^eco" $(TILE_LOGS)/5_2_eco.log
+
 # Extraction, hand-off netlist and parasitics
-$(eval $(call tile_hash,6_final,$(TILE_DIR)/5_route.odb flow/load.tcl flow/load_built.tcl flow/final.tcl $(TILE_SDC),))
+$(eval $(call tile_hash,6_final,$(TILE_DIR)/5_2_eco.odb flow/load.tcl flow/load_built.tcl flow/final.tcl $(TILE_SDC),))
 $(TILE_DIR)/6_final.odb: $(TILE_HASH)/6_final.sha | $(TILE_DIR)/reports
 	@echo "tile: final"
-	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_route.odb STAGE_OUTPUT=$@ \
+	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_2_eco.odb STAGE_OUTPUT=$@ \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/final.tcl > $(TILE_LOGS)/6_final.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/6_final.log; exit 1)
 	@grep "^final" $(TILE_LOGS)/6_final.log
@@ -189,7 +206,7 @@ $(TILE_DIR)/6_final.png: $(TILE_HASH)/6_image.sha
 	  || (tail -30 $(TILE_LOGS)/6_image.log; exit 1)
 	@grep "^save_image" $(TILE_LOGS)/6_image.log
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-final tile-gds tile-final-image
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-final-image
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-gplace: $(TILE_DIR)/3_1_gplace.odb
@@ -199,6 +216,7 @@ tile-image: $(TILE_DIR)/3_place.png
 tile-cts: $(TILE_DIR)/4_cts.odb
 tile-grt: $(TILE_DIR)/5_1_grt.odb
 tile-route: $(TILE_DIR)/5_route.odb
+tile-eco: $(TILE_DIR)/5_2_eco.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-final-image: $(TILE_DIR)/6_final.png

@@ -18,4 +18,10 @@ read_sdc $::env(FLOW_SDC)
 # Set the wire model, the cells that stay unused and the layers
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# Free the delay cells for hold repair
+# The kit bars every fractional-drive cell, these too. The spine's hold
+# misses come from clock-gate skew of up to 130 ps, which the smallest
+# buffer mends only in chains of five or more.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -113,8 +113,18 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # Asynchronous reset pin
+# Scan puts a mux on each stage's input, selected by the test clock controller's
+# shift enable, which stays low in func.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
+gated_by = ["u_test_clock_ctrl.shift_enable"]
 reason = "an outside pin, synchronized by two flops on the top's tap clock"
+
+# Reset pin in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "the synchronizer's flops are scan cells on scan_clk here, and the tester holds rst_n steady through a test"

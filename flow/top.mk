@@ -148,10 +148,11 @@ $(TOP_DIR)/3_1_stitch.odb: $(TOP_HASH)/3_1_stitch.sha
 	@grep "^scan_stitch" $(TOP_LOGS)/3_1_stitch.log
 
 # Port buffers and repair
-$(eval $(call top_hash,3_2_resize,$(TOP_DIR)/3_1_stitch.odb flow/top_load.tcl flow/top_resize.tcl $(TOP_SDC) $(TOP_TILE_LIBS),FLOW_DONT_USE))
+$(eval $(call top_hash,3_2_resize,$(TOP_DIR)/3_1_stitch.odb flow/top_load.tcl flow/top_resize.tcl $(TOP_SDC) $(TOP_TILE_LIBS),FLOW_DONT_USE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT))
 $(TOP_DIR)/3_2_resize.odb: $(TOP_HASH)/3_2_resize.sha
 	@echo "top: repair"
 	@$(call top_run,3_2_resize,STAGE_INPUT=$(TOP_DIR)/3_1_stitch.odb STAGE_OUTPUT=$@ \
+	  TIEHI="$(TIEHI_CELL_AND_PORT)" TIELO="$(TIELO_CELL_AND_PORT)" \
 	  $(OPENROAD) -exit -no_init flow/top_resize.tcl)
 
 # Detailed placement

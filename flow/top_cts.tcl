@@ -32,7 +32,8 @@ report_clock_latency -include_internal_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at SS, then hold at SS and FF
+# Repair slew with the same margin as before the tree, then setup at SS, then hold at SS and FF
+repair_design -slew_margin 30
 repair_timing -setup -max_iterations $::env(SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 detailed_placement

@@ -10,6 +10,22 @@ read_lef $::env(TILE_LEF)
 read_verilog $::env(STAGE_INPUT)
 link_design fpc_top
 
+# Drop the nets of unused tile outputs
+# One tie cell inside the tile drives its constant outputs (res_data[60:58]),
+# so three nets of their own at the top are shorted through the tile.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && ![llength [$net getBTerms]]} {
+    set iterm [lindex $iterms 0]
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+      odb::dbNet_destroy $net
+      incr dropped
+    }
+  }
+}
+puts "floorplan: dropped the nets of $dropped unused tile outputs"
+
 # Floorplan grid
 set site_width 0.054
 set row_height 0.270

@@ -146,7 +146,7 @@ if {$parasitics} {
     give_up "report_parasitic_annotation gave no count"
   }
 
-  # Leave out outputs that drive no net, such as the tree's dummy loads, and tie cells, whose
+  # Leave out outputs that drive no load, such as the tree's dummy loads, and tie cells, whose
   # constant nets carry no transition
   set dangling 0
   set constant 0
@@ -155,7 +155,9 @@ if {$parasitics} {
     if {$pin eq ""} {
       give_up "report_parasitic_annotation names an unknown pin $name"
     }
-    if {[$pin net] eq "NULL"} {
+    set net [$pin net]
+    if {$net eq "NULL"
+        || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
       incr dangling
     } elseif {[$pin liberty_port] ne "NULL" && [[$pin liberty_port] function] in {0 1}} {
       incr constant
@@ -163,7 +165,7 @@ if {$parasitics} {
   }
   set unannotated [expr {$unannotated - $dangling - $constant}]
   step "drivers without parasitics $unannotated, partially annotated $partial, limit $::env(FLAT_UNANNOTATED_LIMIT),\
-    besides $dangling outputs without a net and $constant tie cells"
+    besides $dangling outputs without a load and $constant tie cells"
   if {$unannotated + $partial > $::env(FLAT_UNANNOTATED_LIMIT)} {
     give_up "[expr {$unannotated + $partial}] drivers lack parasitics, over the limit of $::env(FLAT_UNANNOTATED_LIMIT), see ${prefix}_annotation.rpt"
   }
@@ -208,8 +210,45 @@ if {[string trim $unconstrained_report] ne ""
     && ![regexp {There are (\d+) unconstrained endpoints} $unconstrained_report -> unconstrained]} {
   give_up "check_setup gave an unexpected report, see ${prefix}_unconstrained.rpt"
 }
-step "$unconstrained unconstrained endpoints"
+
+# Set apart the endpoints that a false path of the mode's SDC cuts off
+# FLAT_FALSE_FROM names the cells that such a false path starts from. Only
+# the unconstrained endpoints in their fan-out are set apart, and the rest
+# still fail the run.
+set cut 0
+if {$unconstrained > 0 && $::env(FLAT_FALSE_FROM) ne ""} {
+  set sources [get_pins -quiet -of_objects [get_cells -quiet $::env(FLAT_FALSE_FROM)] -filter "direction == output"]
+  if {![llength $sources]} {
+    give_up "no output pin matches the false-path sources $::env(FLAT_FALSE_FROM)"
+  }
+  set reached {}
+  foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+    dict set reached [get_full_name $pin] 1
+  }
+  set listed 0
+  set stream [open ${prefix}_unconstrained_left.rpt w]
+  foreach line [lrange [split [string trim $unconstrained_report] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    incr listed
+    if {[dict exists $reached $name]} {
+      incr cut
+    } else {
+      puts $stream $name
+    }
+  }
+  close $stream
+  if {$listed != $unconstrained} {
+    give_up "check_setup counted $unconstrained unconstrained endpoints but listed $listed"
+  }
+  step "$cut of them cut off by the false paths from $::env(FLAT_FALSE_FROM)"
+}
+set unconstrained [expr {$unconstrained - $cut}]
+step "$unconstrained unconstrained endpoints left"
 result unconstrained $unconstrained
+result false_cut $cut
 
 # Compare the clock arrival at the top's registers with that at the copies' registers
 if {$::env(FLAT_SKEW_CLOCK) ne ""} {

@@ -181,6 +181,11 @@ $(TOP_DIR)/4_cts.png: $(TOP_DIR)/4_cts.odb flow/top_image.tcl
 	@$(call top_run,4_image,STAGE_INPUT=$(TOP_DIR)/4_cts.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/top_image.tcl)
 
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/top_image.tcl
+	@echo "top: picture"
+	@$(call top_run,6_image,STAGE_INPUT=$(TOP_DIR)/6_final.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/top_image.tcl)
+
 # Bump feed points for the IR analysis
 $(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/2_floorplan.odb flow/top_bump_sources.py
 	@echo "top: bump sources"
@@ -226,7 +231,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_HASH)/6_gds.sha
 	@$(call stream_gds,fpc_top,$(TOP_DIR),$(TOP_LOGS)/6_gds.log,$(TILE_DIR)/6_final.gds,$(TOP_TILE_LEF))
 
 
-.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts-image top-cts top-grt top-route top-final top-gds
+.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts-image top-cts top-grt top-route top-final top-gds top-final-image
 tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -234,6 +239,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-report: $(TOP_DIR)/reports/3_place_timing.txt
 top-image: $(TOP_DIR)/3_place.png
 top-cts-image: $(TOP_DIR)/4_cts.png
+top-final-image: $(TOP_DIR)/6_final.png
 top-sources: $(TOP_DIR)/bump_sources.toml
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb

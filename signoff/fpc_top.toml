@@ -81,6 +81,12 @@ name = "scan_en"
 modes = ["capture", "shift"]
 input_ns = [0.0, 1.250]
 
+# The test clock controller, whose registers drive scan_slot and take scan_en,
+# runs on the root clock ahead of the taps, as the clock plan puts it.
+[[timing.offset]]
+name = ["u_test_clock_ctrl.*"]
+reason = "the test clock controller runs on the root clock ahead of the five taps, so its registers on the scan_slot and scan_en paths lead the taps' registers"
+
 # Drivers and loads of every port
 [[timing.port]]
 name = "*"

@@ -56,7 +56,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - The timer sees ``clk_core`` through each tap's idle gate and checks every path against the falling edge.
      - medium
      - Case analysis holds each tap's idle gate at 0 in every mode, with its reason.
-     - sign-off of the routed tile in func, capture and shift at SS and FF (every hold check met), and the early checks of the top (exceptions, constraints). The top is not routed yet
+     - sign-off of the routed tile and of the routed top in func, capture and shift at SS and FF: every setup check met at both levels, and every hold check but one top endpoint at FF (-11.2 ps, a credit line into a tile)
    * - DR-10
      - Status reads were not throttled, so words were lost with ``m_result_tready`` low.
      - medium
@@ -76,7 +76,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - One IR source point for each bump reads about 3.3% drop in the top.
      - medium
      - The drop is split 0.4% to the tile and 2.0% to the top, and each bump is given as source points under its pad.
-     - IR of the routed tile: fail storm 0.35% on VDD, scan shift 0.067%, against 0.4%. The top is not routed yet
+     - IR of the routed tile (fail storm 0.35% on VDD, against 0.4%) and of the routed top with 480 feed points for each rail (fail storm 0.88% on VDD, 0.78% on VSS, against 2.0%), and the scan-shift runs of both levels (see `top-route`)
    * - DR-14
      - Match logic beside the spine puts about 1,890 nets across one vertical cut.
      - medium
@@ -91,7 +91,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - Slot 0 carries a tile pair and the top, about 27% of the flops.
      - low
      - None, because each chain must stay in one clock group.
-     - shift-workload IR at the top. The top is not routed yet, so it is not run
+     - shift-workload power and IR at the top (see `top-route`)
    * - SR-1
      - Shift cannot stop without a pulse reaching rows whose ``scan_en`` is already low, because the four phases follow each other with no gap.
      - high
@@ -135,15 +135,35 @@ The plan was reviewed twice against the requirements alone, by working concrete 
    * - FS-3
      - Registers behind the tile's 305 clock gates arrive up to 205 ps after the free ones. Hold repair adds 7,001 buffers, and setup in func misses by 34 ps.
      - high
-     - Open. Five tree settings were tried without closing the gap. Grouping each gate's registers in placement, or computing the enables a cycle earlier, is the next step.
-     - the tile's clock-tree and sign-off runs
+     - Partly closed. Five tree settings were tried without closing the gap. A threshold-swap ECO on the routed tile met setup (+6.4 ps), and the utilization of 58.7% stays open. Grouping each gate's registers in placement, or computing the enables a cycle earlier, is the next step.
+     - the tile's clock-tree, ECO and sign-off runs
    * - FS-4
      - Extraction drops the router's patches, so a database written after it loses 11,817 minimum-area fixes and the stream-out joins away short paths.
      - high
      - The final stage writes the database, netlist and DEF ahead of extraction.
      - sign-off's routing and lvs checks on the routed tile
    * - FS-5
-     - The top's 6,051 hold buffers and its clock tree crowd the spine, and its global route ends with 4,791 overflows.
+     - The top's 6,051 hold buffers and its clock tree crowd a spine of 24 um, and its global route ends with 4,791 overflows at the merge and the shape counters.
      - high
-     - Open. Most hold buffers serve the stream inputs, whose minimum input delay counts from the mean register arrival.
-     - the top's global route
+     - The spine is 36 um wide, and the top's hold repair may use the HB delay cells, which took the hold buffers to 3,500.
+     - the top's global and detailed routes: no overflow, no routing violation
+   * - FS-6
+     - The shape counters' 32-bit adders wait for ``m_result_tready``, which arrives 445 ps into the cycle, and miss setup by 110 ps.
+     - medium
+     - Each counter adds the step that the word carries, and the ready only opens its clock gate.
+     - the bench (16 of 16 runs, 100% coverage), sign-off's equivalence check against the netlist of the old RTL, and the top's setup at global route (+3.9 ps)
+   * - FS-7
+     - The top's netlist has a single tie cell for all its constant loads, spread along the spine, and gives each of a tile's three constant outputs a net of its own, which the tile's one tie cell shorts.
+     - medium
+     - A tie cell for each constant load at the top, which cleared the tap gates' slew. The shorts stay open: the top's nets on the three outputs were dropped, but lvs compares each tile pin, connected or not. Each constant output needs a tie cell of its own inside the tile.
+     - sign-off's electrical and lvs checks of the routed top
+   * - FS-8
+     - The top's register tree leaves port registers up to 86 ps from the mean arrival at SS, against 55.5 ps, and some of its trunk buffers drive registers directly, with clock-pin slews up to 163 ps at TT against 60 ps.
+     - medium
+     - Open. The next step is to balance the port registers after the tree with delay buffers on their leaf nets, and to keep registers off the trunk.
+     - sign-off's clocks check of the routed top
+   * - FS-9
+     - The top's scan chains pass through the reset synchronizer's first stage, which then feeds a scan input besides the second stage.
+     - medium
+     - Open. The stitcher keeps chains from ending on a first stage. The first stage should leave the chains, as the test clock controller does.
+     - sign-off's crossings check of the routed top

@@ -86,3 +86,33 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 4,791
      -
      -
+   * - `tile-eco <tile-eco.rst>`_
+     - tile
+     - 66b32cb
+     - threshold ECO on the routed tile, signed off in every mode
+     - +6.4
+     - 0.0
+     - +3.4
+     - 0
+     - 0 (router and sign-off)
+     - 8,104
+   * - `top-route <top-route.rst>`_ (first)
+     - top
+     - 6e5c924
+     - routed, probed by sign-off
+     - -87.4 (flow)
+     - -0.9 (flow)
+     - -22.4 (flow)
+     - 0
+     - 0 (router)
+     -
+   * - `top-route <top-route.rst>`_
+     - top
+     - 016ec49
+     - routed, signed off in every mode
+     - +0.7
+     - 0.0
+     - -11.2
+     - 0
+     - 0 (router and sign-off)
+     - 2,640

@@ -6,7 +6,7 @@ Elver-FPC is delivered as one hardened top block, ``fpc_top``, which contains ei
 Views
 -----
 
-``make signoff`` builds every view from a clean checkout. The views of each level are written to ``build/LEVEL/``.
+``make signoff`` builds every view from a clean checkout. The layout, netlist and parasitics of each level are written to ``build/LEVEL/``, and its abstract and timing views to ``build/LEVEL/views/`` (``make tile-views``, ``make top-views``). The top is 223.992 x 644.760 um.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +16,9 @@ Views
    * - layout
      - ``6_final.gds``
    * - abstract
-     - ``LEVEL.lef``
-   * - timing, one file for each corner
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``views/LEVEL.lef``
+   * - timing, one file for each corner, in func with no driving cell on the clock
+     - ``views/LEVEL_SS.lib``, ``views/LEVEL_TT.lib``, ``views/LEVEL_FF.lib``
    * - netlist with scan
      - ``6_final.v`` and the chain list ``scan_chains.txt``
    * - parasitics

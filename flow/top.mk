@@ -231,7 +231,21 @@ $(TOP_DIR)/6_final.gds: $(TOP_HASH)/6_gds.sha
 	@$(call stream_gds,fpc_top,$(TOP_DIR),$(TOP_LOGS)/6_gds.log,$(TILE_DIR)/6_final.gds,$(TOP_TILE_LEF))
 
 
-.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts-image top-cts top-grt top-route top-final top-gds top-final-image
+# Top views, one openroad session for each corner, with the tile's view of that corner
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/fpc_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/fpc_top_$(corner).lib)
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb flow/top_views.tcl $(TOP_TILE_LIBS) | $(TOP_LOGS)
+	@for corner in SS TT FF; do \
+	  echo "top views: $$corner"; \
+	  case $$corner in SS) libs="$(TILE_VIEW_LIBS_SS)";; TT) libs="$(TILE_VIEW_LIBS_TT)";; FF) libs="$(TILE_VIEW_LIBS_FF)";; esac; \
+	  $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/6_final.odb VIEWS_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
+	    VIEW_LIBS="$$libs $(TILE_VIEWS)/fpc_tile_$$corner.lib" VIEW_SPEF=$(TOP_DIR)/6_final.spef \
+	    VIEW_LEF=$$(test $$corner = SS && echo 1 || echo 0) \
+	    $(OPENROAD) -exit -no_init flow/top_views.tcl > $(TOP_LOGS)/top_views_$$corner.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/top_views_$$corner.log; exit 1); \
+	done
+
+.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts-image top-cts top-grt top-route top-final top-gds top-final-image top-views
 tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -240,6 +254,7 @@ top-report: $(TOP_DIR)/reports/3_place_timing.txt
 top-image: $(TOP_DIR)/3_place.png
 top-cts-image: $(TOP_DIR)/4_cts.png
 top-final-image: $(TOP_DIR)/6_final.png
+top-views: $(TOP_VIEW_FILES)
 top-sources: $(TOP_DIR)/bump_sources.toml
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb

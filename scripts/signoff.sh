@@ -36,7 +36,7 @@ mkdir -p build/logs
 # Build the tile, its views and the top, each make at the top level of the shell
 step tile-gds make tile-gds
 step tile-views make tile-views
-step top-gds make top-gds top-sources
+step top-gds make top-gds top-sources top-views
 step bumps cmp build/fpc_top/bump_sources.toml signoff/fpc_top_bumps.toml
 
 # Sign off the tile, then the top, with the shift workload of each

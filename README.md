@@ -55,7 +55,7 @@ You need the tools of the `chip` machine image: OpenROAD, Yosys with read_slang,
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make tile-place`, `make top-place` | each level's flow through detailed placement |
 | `make tile-gds`, `make top-gds` | each level through the clock tree, routing, the tile's timing ECO, extraction and stream-out |
-| `make tile-views` | the tile's LEF and its Liberty at SS, TT and FF, one session for each corner |
+| `make tile-views`, `make top-views` | each level's LEF and its Liberty at SS, TT and FF, one session for each corner, the top's with the tile's view of the same corner |
 | `make scan-sim` | the staggered-shift simulation through every chain of the final netlists |
 | `make flat-timing` | flat timing of both levels in every mode at SS and FF, from sign-off's netlists and parasitics |
 | `bash scripts/fourstate.sh` | the four-state simulation in Icarus |

@@ -44,8 +44,8 @@ Fixes
      - each counter's adder takes the step that the word carries, and the ready reaches only its clock gate's enable
      - fe7d911
    * - hold repair stalls with BUFx2
-     - the HB delay cells are free for the top's repair, and the port buffers are named BUFx2
-     - 22a6511
+     - the HB delay cells are free for the top's repair, and BUFx2 is named as the port buffer, since buffer_ports otherwise picked the HB3xp67 delay cell
+     - 22a6511, 016ec49
    * - one tie net across the spine
      - a tie cell for each constant load, placed beside it
      - 016ec49

@@ -96,7 +96,7 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      - 0 (router and sign-off)
      - 8,104
-   * - `top-route <top-route.rst>`_ (first)
+   * - `top-route, first run <top-route.rst>`__
      - top
      - 6e5c924
      - routed, probed by sign-off

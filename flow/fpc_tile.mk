@@ -93,21 +93,31 @@ $(TILE_DIR)/3_1_gplace.odb: $(TILE_HASH)/3_1_gplace.sha
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/global_place.tcl > $(TILE_LOGS)/3_1_gplace.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/3_1_gplace.log; exit 1)
 
+# Clock gate copies, one for each cluster of a gate's registers
+$(eval $(call tile_hash,3_2_gates,$(TILE_DIR)/3_1_gplace.odb flow/clock_gate_split.py,TILE_GATE_LOADS TILE_GATE_SPAN))
+$(TILE_DIR)/3_2_gates.odb: $(TILE_HASH)/3_2_gates.sha
+	@echo "tile: clock gate split"
+	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/3_1_gplace.odb STAGE_OUTPUT=$@ \
+	  GATE_LOADS=$(TILE_GATE_LOADS) GATE_SPAN=$(TILE_GATE_SPAN) \
+	  $(OPENROAD) -python -exit -threads $(FLOW_THREADS) flow/clock_gate_split.py > $(TILE_LOGS)/3_2_gates.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/3_2_gates.log; exit 1)
+	@grep "^clock_gate_split" $(TILE_LOGS)/3_2_gates.log
+
 # Scan stitching
-$(eval $(call tile_hash,3_2_stitch,$(TILE_DIR)/3_1_gplace.odb flow/scan_stitch.py,TILE_CHAINS))
+$(eval $(call tile_hash,3_2_stitch,$(TILE_DIR)/3_2_gates.odb flow/scan_stitch.py flow/scan_chains.py,TILE_CHAINS TILE_FREE_SQUARE))
 $(TILE_DIR)/3_2_stitch.odb: $(TILE_HASH)/3_2_stitch.sha
 	@echo "tile: scan stitching"
-	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/3_1_gplace.odb STAGE_OUTPUT=$@ CHAINS=$(TILE_CHAINS) \
+	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/3_2_gates.odb STAGE_OUTPUT=$@ CHAINS=$(TILE_CHAINS) FREE_SQUARE=$(TILE_FREE_SQUARE) \
 	  CHAIN_FILE=$(TILE_DIR)/scan_chains.txt \
 	  $(OPENROAD) -python -exit -threads $(FLOW_THREADS) flow/scan_stitch.py > $(TILE_LOGS)/3_2_stitch.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/3_2_stitch.log; exit 1)
 	@grep "^scan_stitch" $(TILE_LOGS)/3_2_stitch.log
 
 # Port buffers and repair
-$(eval $(call tile_hash,3_3_resize,$(TILE_DIR)/3_2_stitch.odb flow/load.tcl flow/resize.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),FLOW_DONT_USE TILE_MAX_FANOUT))
+$(eval $(call tile_hash,3_3_resize,$(TILE_DIR)/3_2_stitch.odb flow/load.tcl flow/resize.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),FLOW_DONT_USE TILE_MAX_FANOUT TILE_CAP_MARGIN))
 $(TILE_DIR)/3_3_resize.odb: $(TILE_HASH)/3_3_resize.sha
 	@echo "tile: repair"
-	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/3_2_stitch.odb STAGE_OUTPUT=$@ \
+	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/3_2_stitch.odb STAGE_OUTPUT=$@ CAP_MARGIN=$(TILE_CAP_MARGIN) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/resize.tcl > $(TILE_LOGS)/3_3_resize.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/3_3_resize.log; exit 1)
 
@@ -120,18 +130,19 @@ $(TILE_DIR)/3_place.odb: $(TILE_HASH)/3_place.sha
 	  || (tail -30 $(TILE_LOGS)/3_4_detail.log; exit 1)
 
 # Clock tree, setup and hold repair
-TILE_BACK_ENV = $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports HOLD_MARGIN=$(TILE_HOLD_MARGIN) SETUP_ITERATIONS=$(TILE_SETUP_ITERATIONS)
-$(eval $(call tile_hash,4_cts,$(TILE_DIR)/3_place.odb flow/load.tcl flow/cts.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_CTS_ROOT_BUF TILE_CTS_BUFS TILE_HOLD_MARGIN TILE_SETUP_ITERATIONS FLOW_DONT_USE))
+TILE_BACK_ENV = $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports HOLD_MARGIN=$(TILE_HOLD_MARGIN) SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
+  SETUP_ITERATIONS=$(TILE_SETUP_ITERATIONS) CAP_MARGIN=$(TILE_CAP_MARGIN)
+$(eval $(call tile_hash,4_cts,$(TILE_DIR)/3_place.odb flow/load.tcl flow/cts.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_CTS_ROOT_BUF TILE_CTS_BUFS TILE_CTS_BALANCE_PS TILE_HOLD_MARGIN TILE_SETUP_MARGIN TILE_SETUP_ITERATIONS FLOW_DONT_USE))
 $(TILE_DIR)/4_cts.odb: $(TILE_HASH)/4_cts.sha | $(TILE_DIR)/reports
 	@echo "tile: clock tree"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/3_place.odb STAGE_OUTPUT=$@ \
-	  CTS_ROOT_BUF=$(TILE_CTS_ROOT_BUF) CTS_BUFS="$(TILE_CTS_BUFS)" \
+	  CTS_ROOT_BUF=$(TILE_CTS_ROOT_BUF) CTS_BUFS="$(TILE_CTS_BUFS)" CTS_BALANCE_PS=$(TILE_CTS_BALANCE_PS) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl > $(TILE_LOGS)/4_cts.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/4_cts.log; exit 1)
 	@grep "^worst slack\|^tns" $(TILE_LOGS)/4_cts.log | tail -3
 
 # Global routing
-$(eval $(call tile_hash,5_1_grt,$(TILE_DIR)/4_cts.odb flow/load.tcl flow/load_built.tcl flow/global_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_GRT_ADJUSTMENT TILE_HOLD_MARGIN TILE_SETUP_ITERATIONS TILE_SIGNAL_LAYERS))
+$(eval $(call tile_hash,5_1_grt,$(TILE_DIR)/4_cts.odb flow/load.tcl flow/load_built.tcl flow/global_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_GRT_ADJUSTMENT TILE_HOLD_MARGIN TILE_SETUP_MARGIN TILE_CAP_MARGIN TILE_SETUP_ITERATIONS TILE_SIGNAL_LAYERS))
 $(TILE_DIR)/5_1_grt.odb: $(TILE_HASH)/5_1_grt.sha | $(TILE_DIR)/reports
 	@echo "tile: global routing"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/4_cts.odb STAGE_OUTPUT=$@ \
@@ -157,11 +168,12 @@ $(TILE_DIR)/5_route.spef: $(TILE_HASH)/5_2_extract.sha
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/extract.tcl > $(TILE_LOGS)/5_2_extract.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/5_2_extract.log; exit 1)
 
-$(eval $(call tile_hash,5_2_eco,$(TILE_DIR)/5_route.odb $(TILE_DIR)/5_route.spef flow/load.tcl flow/load_built.tcl flow/tile_eco.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_ECO_ROUNDS))
+$(eval $(call tile_hash,5_2_eco,$(TILE_DIR)/5_route.odb $(TILE_DIR)/5_route.spef flow/load.tcl flow/load_built.tcl flow/tile_eco.tcl flow/eco_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_ECO_SLEW_MARGIN TILE_CAP_MARGIN TILE_ECO_ROUNDS))
 $(TILE_DIR)/5_2_eco.odb: $(TILE_HASH)/5_2_eco.sha | $(TILE_DIR)/reports
 	@echo "tile: timing ECO"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_route.odb STAGE_OUTPUT=$@ ECO_SPEF=$(TILE_DIR)/5_route.spef \
 	  ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TILE_ECO_ROUNDS) \
+	  ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) FILL_CELLS="$(FILL_CELLS)" \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/tile_eco.tcl > $(TILE_LOGS)/5_2_eco.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/5_2_eco.log; exit 1)
 	@grep "^eco" $(TILE_LOGS)/5_2_eco.log
@@ -206,7 +218,17 @@ $(TILE_DIR)/6_final.png: $(TILE_HASH)/6_image.sha
 	  || (tail -30 $(TILE_LOGS)/6_image.log; exit 1)
 	@grep "^save_image" $(TILE_LOGS)/6_image.log
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-final-image
+# Clock gate picture: every copy of one data gate of each table, with its registers
+TILE_IMAGE_GATES = u_row_table.g_entry[5].u_data_gate u_column_table.g_entry[5].u_data_gate \
+  u_single_list.g_entry[5].u_data_gate u_histogram.g_bin[20].u_count_gate
+$(eval $(call tile_hash,6_gates_image,$(TILE_DIR)/6_final.odb flow/save_image.py,TILE_IMAGE_GATES))
+$(TILE_DIR)/6_gates.png: $(TILE_HASH)/6_gates_image.sha
+	@$(TILE_ENV) STAGE_INPUT=$(TILE_DIR)/6_final.odb IMAGE=$@ IMAGE_GATES="$(TILE_IMAGE_GATES)" \
+	  $(OPENROAD) -python -exit flow/save_image.py > $(TILE_LOGS)/6_gates_image.log 2>&1 \
+	  || (tail -30 $(TILE_LOGS)/6_gates_image.log; exit 1)
+	@grep "^save_image" $(TILE_LOGS)/6_gates_image.log
+
+.PHONY: tile-gates-image tile-synth tile-floorplan tile-gplace tile-place tile-report tile-image tile-check tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-final-image
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-gplace: $(TILE_DIR)/3_1_gplace.odb
@@ -220,6 +242,7 @@ tile-eco: $(TILE_DIR)/5_2_eco.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-final-image: $(TILE_DIR)/6_final.png
+tile-gates-image: $(TILE_DIR)/6_gates.png
 
 # Floorplan and scan check of the placed tile
 tile-check: $(TILE_DIR)/3_place.odb

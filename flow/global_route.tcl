@@ -14,12 +14,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew and load, then timing, on routed parasitics
-repair_design
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
+repair_design -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -max_iterations $::env(SETUP_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

@@ -42,6 +42,31 @@ for inst in block.getInsts():
         color = fixed
     fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), color)
 
+# Show chosen clock gates, each copy's registers in a colour of their own and the gate in white
+gates = os.environ.get("IMAGE_GATES", "").split()
+if gates:
+    fill(core.xMin(), core.yMin(), core.xMax(), core.yMax(), (0x22, 0x28, 0x30))
+    for inst in block.getInsts():
+        if inst.getMaster().getType() != "CORE_SPACER":
+            box = inst.getBBox()
+            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), (0x44, 0x4a, 0x52))
+    palette = [(0xe6, 0x19, 0x4b), (0x3c, 0xb4, 0x4b), (0xff, 0xe1, 0x19), (0x43, 0x63, 0xd8), (0xf5, 0x82, 0x31),
+               (0x91, 0x1e, 0xb4), (0x46, 0xf0, 0xf0), (0xf0, 0x32, 0xe6), (0xbc, 0xf6, 0x0c), (0xfa, 0xbe, 0xbe)]
+    shown = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")
+             and any(inst.getName().replace("\\", "").startswith(prefix) for prefix in gates)]
+    if not shown:
+        raise SystemExit(f"save_image: no clock gate matches {' '.join(gates)}")
+    grow = int(1.5 / scale) + 1
+    for index, gate in enumerate(sorted(shown, key=lambda inst: inst.getName())):
+        color = palette[index % len(palette)]
+        for iterm in gate.findITerm("GCLK").getNet().getITerms():
+            if iterm.isInputSignal():
+                box = iterm.getInst().getBBox()
+                fill(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow, color)
+        box = gate.getBBox()
+        fill(box.xMin() - 2 * grow, box.yMin() - 2 * grow, box.xMax() + 2 * grow, box.yMax() + 2 * grow, (0xff, 0xff, 0xff))
+    print(f"save_image: {len(shown)} clock gates shown")
+
 # Outline the bus region
 for region in block.getRegions():
     for box in region.getBoundaries():

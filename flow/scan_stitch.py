@@ -4,8 +4,10 @@ import os
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_chains  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -55,75 +57,60 @@ flops = next(iter(groups.values()))
 
 # Keep a synchronizer's first stage off the chain ends
 asynchronous = set(os.environ.get("ASYNC_PORTS", "").split())
+first_stages = scan_chains.first_stages(flops, asynchronous)
+location = scan_chains.location
+
+# Keep the flops of one gated clock net together, and free flops by small squares, which the
+# tree builder tends to give one leaf buffer, so that a chain changes clock branch rarely
+square = int(float(os.environ["FREE_SQUARE"]) * block.getDbUnitsPerMicron())
+clusters = {}
+for inst in flops:
+    net = inst.findITerm("CLK").getNet()
+    driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+    if driver is not None and driver.getInst().getMaster().getName().startswith("ICG"):
+        key = net.getName()
+    else:
+        key = (location(inst)[0] // square, location(inst)[1] // square)
+    clusters.setdefault(key, []).append(inst)
 
 
-def first_stage(inst):
-    net = inst.findITerm("D").getNet()
-    return net is not None and any(bterm.getName() in asynchronous for bterm in net.getBTerms())
-
-
-def location(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+def centre(group):
+    return (sum(location(inst)[0] for inst in group) / len(group),
+            sum(location(inst)[1] for inst in group) / len(group))
 
 
 # Cut equal bands by height, one chain each, so its ends sit at the band's spine side
-flops.sort(key=lambda inst: (location(inst)[1], location(inst)[0]))
+units = sorted(clusters.values(), key=lambda group: (centre(group)[1], centre(group)[0]))
+ordered = [inst for group in units for inst in sorted(group, key=lambda inst: location(inst)[1])]
+unit_of = {inst.getName(): index for index, group in enumerate(units) for inst in group}
 width = core.xMax() - core.xMin()
-bounds = [round(index * len(flops) / chains) for index in range(chains + 1)]
+bounds = [round(index * len(ordered) / chains) for index in range(chains + 1)]
 orders = []
 for chain in range(chains):
-    band = flops[bounds[chain]:bounds[chain + 1]]
-    height = location(band[-1])[1] - location(band[0])[1]
+    band = ordered[bounds[chain]:bounds[chain + 1]]
+    height = max(location(inst)[1] for inst in band) - min(location(inst)[1] for inst in band)
 
-    # Snake through an even number of lanes, out from the spine and back
+    # Snake through an even number of lanes, out from the spine and back, a group at a time
+    members = {}
+    for inst in band:
+        members.setdefault(unit_of[inst.getName()], []).append(inst)
     lanes = max(2, 2 * round(math.sqrt(len(band) * height / (3.0 * width)) / 2))
+    keys = list(members)
     order = []
     for lane in range(lanes):
-        members = band[round(lane * len(band) / lanes):round((lane + 1) * len(band) / lanes)]
-        members.sort(key=lambda inst: location(inst)[0], reverse=(lane % 2 == 0))
-        order += members
-    if first_stage(order[-1]):
+        lane_units = keys[round(lane * len(keys) / lanes):round((lane + 1) * len(keys) / lanes)]
+        reverse = lane % 2 == 0
+        lane_units.sort(key=lambda key: centre(members[key])[0], reverse=reverse)
+        for key in lane_units:
+            order += sorted(members[key], key=lambda inst: location(inst)[0], reverse=reverse)
+    if order[-1].getName() in first_stages:
         order[-1], order[-2] = order[-2], order[-1]
     orders.append(order)
 
-
-def output_net(inst):
-    term = inst.findITerm("QN")
-    if term.getNet() is None:
-        term.connect(odb.dbNet_create(block, inst.getName() + "_scan_q"))
-    return term.getNet()
-
-
-# Connect scan_in, the flops and scan_out in order
-for chain, order in enumerate(orders):
-    source = block.findBTerm(f"scan_in[{chain}]")
-    sink = block.findBTerm(f"scan_out[{chain}]")
-    if source is None or sink is None:
-        sys.exit(f"scan_stitch: no ports for chain {chain}")
-    net = source.getNet()
-    for inst in order:
-        inst.findITerm("SI").disconnect()
-        inst.findITerm("SI").connect(net)
-        net = output_net(inst)
-
-    # Move scan_out off its tie net and drop ties left without loads
-    old = sink.getNet()
-    sink.disconnect()
-    sink.connect(net)
-    if old is not None and not old.getBTerms() and len(old.getITerms()) == 1:
-        tie = old.getITerms()[0].getInst()
-        odb.dbInst_destroy(tie)
-        odb.dbNet_destroy(old)
-
-# Report the chains and write the order
-lengths = [len(order) for order in orders]
-with open(os.environ["CHAIN_FILE"], "w") as stream:
-    for chain, order in enumerate(orders):
-        stream.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] {len(order)}\n")
-        for inst in order:
-            stream.write(f"  {inst.getName()}\n")
-for chain, order in enumerate(orders):
-    print(f"scan_stitch: chain {chain} has {len(order)} flops")
-print(f"scan_stitch: {sum(lengths)} flops in {chains} chains, {min(lengths)} to {max(lengths)}")
+# Connect the chains and write the order
+scan_chains.connect(block, orders)
+scan_chains.report(os.environ["CHAIN_FILE"], orders)
+changes = sum(1 for order in orders for first, second in zip(order, order[1:])
+              if first.findITerm("CLK").getNet() != second.findITerm("CLK").getNet())
+print(f"scan_stitch: {changes} links between different clock nets")
 design.writeDb(os.environ["STAGE_OUTPUT"])

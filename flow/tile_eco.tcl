@@ -111,5 +111,30 @@ puts "eco: [dict size $swapped] cells on super-low threshold"
 
 # Report what remains, on the parasitics of the unchanged wires
 report_state "after the swaps"
+
+# Name each constant output's tie net apart from the ports
+# The repair stage kept the first port on the old net, whose name is another port's,
+# so the netlist read that port as driven twice.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set name [$net getName]
+  set owner [$block findBTerm [regsub -all {\\} $name ""]]
+  if {$owner ne "NULL" && $owner ne $bterm && [$owner getNet] ne $net} {
+    $net rename tie_net_[regsub -all {\W} [$bterm getName] _]
+    puts "eco: net $name of [$bterm getName] renamed [$net getName]"
+  }
+}
+
+# Repair slew and load on the routed parasitics, and route the changes
+# The copies of the clock gates took the shift enable's tree to 1,471 more pins
+# spread over the tile, where placement estimates gave slews 10% short of the routed ones.
+source flow/eco_route.tcl
+eco_begin
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 report_check_types -max_capacitance -max_slew -violators
+eco_finish $::env(REPORT_DIR)/5_2_eco_drc.rpt
 write_db $::env(STAGE_OUTPUT)

@@ -2,8 +2,10 @@
 import os
 import sys
 
-import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_chains  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -12,13 +14,7 @@ block = design.getBlock()
 chains = int(os.environ["CHAINS"])
 first_chain = int(os.environ["FIRST_CHAIN"])
 row_height = 270 * block.getDbUnitsPerMicron() // 1000
-
-
-def location(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-
+location = scan_chains.location
 
 
 # Trace a clock pin back through clock gates to the tap that drives it
@@ -42,16 +38,14 @@ print(f"scan_stitch: {len(flops)} flops clocked from {sorted(str(tap) for tap in
 if taps != {os.environ["CLOCK_TAP"]}:
     sys.exit(f"scan_stitch: the top's flops must all be clocked from {os.environ['CLOCK_TAP']}")
 
-# The first stage of the reset synchronizer must not end a chain
+# Find the synchronizers' first stages, which must stay off the chains or at least off their ends
+registers = [inst for inst in block.getInsts() if inst.findITerm("D") is not None and inst.getMaster().isSequential()]
 asynchronous = set(os.environ["ASYNC_PORTS"].split())
-first_stages = set()
-for inst in flops:
-    net = inst.findITerm("D").getNet()
-    if net is not None and any(bterm.getName() in asynchronous for bterm in net.getBTerms()):
-        first_stages.add(inst.getName())
-print(f"scan_stitch: first stages {sorted(first_stages)}")
-if not first_stages:
-    sys.exit("scan_stitch: no synchronizer first stage found on " + " ".join(sorted(asynchronous)))
+all_first = scan_chains.first_stages(registers, asynchronous)
+first_stages = scan_chains.first_stages(flops, asynchronous)
+print(f"scan_stitch: first stages {sorted(all_first)}, {len(first_stages)} of them scanned")
+if not all_first:
+    sys.exit("scan_stitch: no synchronizer first stage found on " + os.environ["ASYNC_PORTS"])
 
 # Cut equal bands along the spine, and snake each band row by row
 flops.sort(key=lambda inst: (location(inst)[1] // row_height, location(inst)[0]))
@@ -70,47 +64,7 @@ for chain in range(chains):
     orders.append(order)
 
 
-def output_net(inst):
-    term = inst.findITerm("QN")
-    if term.getNet() is None:
-        term.connect(odb.dbNet_create(block, inst.getName() + "_scan_q"))
-    return term.getNet()
-
-
-# Connect scan_in, the flops and scan_out in order
-for chain, order in enumerate(orders):
-    index = first_chain + chain
-    source = block.findBTerm(f"scan_in[{index}]")
-    sink = block.findBTerm(f"scan_out[{index}]")
-    if source is None or sink is None:
-        sys.exit(f"scan_stitch: no ports for chain {index}")
-    net = source.getNet()
-    if net is None:
-        net = odb.dbNet_create(block, f"scan_in[{index}]")
-        source.connect(net)
-    for inst in order:
-        inst.findITerm("SI").disconnect()
-        inst.findITerm("SI").connect(net)
-        net = output_net(inst)
-
-    # Move scan_out off its tie net and drop a tie left without loads
-    old = sink.getNet()
-    sink.disconnect()
-    sink.connect(net)
-    if old is not None and not old.getBTerms() and len(old.getITerms()) == 1:
-        tie = old.getITerms()[0].getInst()
-        odb.dbInst_destroy(tie)
-        odb.dbNet_destroy(old)
-
-# Report the chains and write the order
-lengths = [len(order) for order in orders]
-with open(os.environ["CHAIN_FILE"], "w") as stream:
-    for chain, order in enumerate(orders):
-        index = first_chain + chain
-        stream.write(f"chain {index} scan_in[{index}] scan_out[{index}] {len(order)}\n")
-        for inst in order:
-            stream.write(f"  {inst.getName()}\n")
-for chain, order in enumerate(orders):
-    print(f"scan_stitch: chain {first_chain + chain} has {len(order)} flops")
-print(f"scan_stitch: {sum(lengths)} flops in {chains} chains, {min(lengths)} to {max(lengths)}")
+# Connect the chains and write the order
+scan_chains.connect(block, orders, first_chain)
+scan_chains.report(os.environ["CHAIN_FILE"], orders, first_chain)
 design.writeDb(os.environ["STAGE_OUTPUT"])

@@ -18,17 +18,19 @@ db = tech.getDB()
 enable_net = block.findNet(os.environ["SCAN_ENABLE_NET"])
 if enable_net is None:
     sys.exit(f"scan_swap: no net {os.environ['SCAN_ENABLE_NET']}")
-excluded = os.environ["SCAN_EXCLUDE"]
+excluded = os.environ["SCAN_EXCLUDE"].split()
 
-# Replace each flop outside the test clock controller by its scan twin
-# The controller makes the shift phases and is not scanned. Its flops keep their masters.
+# Replace each flop outside the excluded units by its scan twin
+# The test clock controller makes the shift phases, and the reset synchronizer's
+# stages take the asynchronous pin, so neither is scanned. Their flops keep their masters.
 swapped = 0
-kept = []
+kept = {prefix: [] for prefix in excluded}
 for inst in list(block.getInsts()):
     if not re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName()):
         continue
-    if inst.getName().startswith(excluded):
-        kept.append(inst.getName())
+    prefix = next((prefix for prefix in excluded if inst.getName().startswith(prefix)), None)
+    if prefix is not None:
+        kept[prefix].append(inst.getName())
         continue
     match = FLOP.match(inst.getMaster().getName())
     if not match:
@@ -49,7 +51,8 @@ for inst in list(block.getInsts()):
 
 # Report the swap
 print(f"scan_swap: {swapped} flops on net {enable_net.getName()}")
-print(f"scan_swap: {len(kept)} flops of {excluded} left unscanned")
-if not kept:
-    sys.exit(f"scan_swap: no flop matches {excluded}")
+for prefix, names in kept.items():
+    print(f"scan_swap: {len(names)} flops of {prefix} left unscanned")
+    if not names:
+        sys.exit(f"scan_swap: no flop matches {prefix}")
 design.writeDb(os.environ["STAGE_OUTPUT"])

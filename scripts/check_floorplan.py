@@ -9,13 +9,16 @@ from check_common import (Report, check_chains, check_slvt, inside, is_flop, is_
 
 # Limits of the specification
 UTILIZATION = 0.57
+ROUTED_FLOOR = 0.56
 TOP_LAYER = "M6"
 BUS_WINDOW = 0.40
 CHAINS = 8
 
-if len(sys.argv) != 3:
-    sys.exit("usage: openroad -python -exit scripts/check_floorplan.py TILE.odb SETTINGS.mk")
-database_path, settings_path = sys.argv[1:]
+routed = "--routed" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+if len(arguments) != 2:
+    sys.exit("usage: openroad -python -exit scripts/check_floorplan.py TILE.odb SETTINGS.mk [--routed]")
+database_path, settings_path = arguments
 settings = read_settings(settings_path, ("TILE_SIGNAL_LAYERS", "TILE_CLOCK_LAYERS", "TILE_CHAINS", "TILE_GROWTH"))
 database = read_database(database_path)
 block = database.getChip().getBlock()
@@ -29,8 +32,9 @@ print(f"check_floorplan: {database_path}, die {die.dx() / dbu:.3f} x {die.dy() /
       f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um")
 
 # Utilization: cells and taps over the core, no fill or decap
-# The floor is the scan netlist's share before the growth that the outline
-# allows for repair, clock tree and taps, so an outline left too large fails too.
+# Placed, the floor is the scan netlist's share before the growth that the outline
+# allows for repair, clock tree and taps. Routed, the tile must sit within a point of the limit,
+# so an outline left too large fails too.
 cell_area = 0
 tap_area = 0
 unplaced = 0
@@ -47,7 +51,7 @@ for inst in block.getInsts():
         unplaced += 1
 core_area = core.dx() * core.dy()
 utilization = (cell_area + tap_area) / core_area
-floor = UTILIZATION / float(settings["TILE_GROWTH"]) - 0.005
+floor = ROUTED_FLOOR if routed else UTILIZATION / float(settings["TILE_GROWTH"]) - 0.005
 failures = []
 if unplaced:
     failures.append(f"{unplaced} cells are not placed")

@@ -1122,6 +1122,78 @@ def swept_decoder_pairs(case, entries):
         case.settle()
 
 
+def two_bit_rows(case, entries):
+    """Rows of one bank that differ in exactly two bits are never decoder-open partners.
+
+    The rows x and x ^ (1 | 1 << a) for a from 1 to 15 differ pairwise in two bits. Each round
+    moves them one entry on, so that every entry once holds x and then differs from its
+    neighbours in bit 0 and each higher bit. The sweep passes every entry, then a record counts each.
+    """
+    size = min(entries, 16)
+    bank = {j: (3 * j + 1) % 16 for j in all_tiles()}
+    base = {j: 0x5A5A ^ 0x0842 * j for j in all_tiles()}
+    rows = {j: [base[j]] + [base[j] ^ (1 | 1 << a) for a in range(1, size)] for j in all_tiles()}
+    case.table_clear(all_tiles())
+    disable_all(case)
+    case.template(all_tiles(), 0, True, fm.DECODER, 2)
+    for turn in range(size):
+        case.table_clear(all_tiles())
+        for e in range(size):
+            for step in range(2):
+                case.records({j: (bank[j], rows[j][(e + turn) % size], 0x200 + 2 * e + step, 0)
+                              for j in all_tiles()})
+        case.idle(case.period + 16)
+        for e in range(size):
+            case.records({j: (bank[j], rows[j][(e + turn) % size], 0x300 + e, 0) for j in all_tiles()})
+        case.drain()
+
+
+def blocked_partners(case, entries):
+    """Stored conditions of cross partners survive sweep visits that configuration words block.
+
+    Every entry of one table holds a cross condition, one entry in each bank. Writes of a disabled
+    template every third cycle keep the sweep from finishing any item for three passes, and the
+    entries of the other table that complete each cross arrive while it is still blocked. Every
+    cross must then come from a record through the stored condition. Then the same with the
+    tables swapped.
+    """
+    def block(groups, records=()):
+        for n in range(groups):
+            case.config({j: fm.template_lane(15, False, fm.NONE, 1) for j in all_tiles()})
+            pair = records[2 * n: 2 * n + 2]
+            for record in pair:
+                case.records({j: record(j) for j in all_tiles()})
+            if len(pair) < 2:
+                case.idle(2 - len(pair))
+
+    def row_line(bank, base, column_base):
+        return [lambda j, step=step: (bank, base + 0x10 * bank + j, column_base + 2 * bank + step, 0)
+                for step in range(2)]
+
+    def column_line(bank, base, row_base):
+        return [lambda j, step=step: (bank, row_base + 2 * bank + step, base + 0x10 * bank + j, 0)
+                for step in range(2)]
+
+    for rows_first in (True, False):
+        case.table_clear(all_tiles())
+        disable_all(case)
+        case.template(all_tiles(), 0, True, fm.CROSS, 2)
+        stored = []
+        completing = []
+        for bank in range(min(entries, 16)):
+            rows = row_line(bank, 0x1000, 0x800)
+            columns = column_line(bank, 0x400, 0x9000)
+            stored += rows if rows_first else columns
+            completing += columns if rows_first else rows
+        for record in stored:
+            case.records({j: record(j) for j in all_tiles()})
+        case.drain()
+        block(case.period)
+        block(len(completing) // 2, completing)
+        block(4)
+        case.drain()
+
+
 def build_sweep(entries):
     case = Case("sweep", entries)
 
@@ -1135,6 +1207,8 @@ def build_sweep(entries):
     foreign_partners(case)
     swept_pairs(case)
     swept_decoder_pairs(case, entries)
+    two_bit_rows(case, entries)
+    blocked_partners(case, entries)
     case.table_clear(all_tiles())
     disable_all(case)
 
@@ -1236,8 +1310,66 @@ def build_sweep(entries):
     case.settle()
     case.records({tile: (2, 0x0333, 0x110, 1)})
     case.drain()
+
+    empty_bins(case)
     case.end()
     return case
+
+
+def empty_bins(case):
+    """Block templates with a threshold of 0 report only bins that hold fails.
+
+    A bin is valid while its count is not zero, so an empty bin must stay silent whether the
+    template is written before the fails, after them or across a table clear. Tile j uses
+    templates 2j (threshold 0) and 2j+1 (threshold 1), which must report the same bins.
+    The first and last bins of the pass hold fails in the even tiles and stay empty in the odd ones.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+
+    def pick(j, salt):
+        chosen = [0, 63] if j % 2 == 0 else []
+        step = 0
+        while len(chosen) < 5:
+            k = 1 + (salt * (j + 3) + 17 * step) % 62
+            if k not in chosen:
+                chosen.append(k)
+            step += 1
+        return chosen
+
+    def hit(bins, serial):
+        width = max(len(b) for b in bins.values())
+        for n in range(width):
+            case.records({j: (j % 4, row_in_bin(b[n] >> 3, 0x100 + 0x20 * j + serial + n),
+                              column_in_bin(b[n] & 7, 0x10 + 0x20 * serial + n), 1 << n)
+                          for j, b in bins.items() if n < len(b)})
+
+    def write(threshold, offset=0):
+        case.config({j: fm.template_lane(2 * j + offset, True, fm.BLOCK, threshold) for j in all_tiles()})
+
+    # template enabled while every bin is empty
+    write(0)
+    case.settle()
+
+    # first record into a bin reports it, a second one does not
+    first = {j: pick(j, 7) for j in all_tiles()}
+    hit(first, 0)
+    hit({j: b[:2] for j, b in first.items()}, 1)
+    case.drain()
+    case.settle()
+
+    # rewrites after the fails, the sweep reports the bins that hold them
+    write(0)
+    write(1, 1)
+    case.settle()
+
+    # table clear with both templates enabled, then fails in other bins
+    case.table_clear(all_tiles())
+    case.settle()
+    second = {j: [63 - k for k in pick(j, 11)] for j in all_tiles()}
+    hit(second, 2)
+    case.drain()
+    case.settle()
 
 
 def template_widths(case, entries):
@@ -1361,8 +1493,48 @@ def build_config(entries):
 
     # minimum widths at every template index
     template_widths(case, entries)
+    class_masks(case)
     case.end()
     return case
+
+
+# one group of records for each class that can fire, each group in a bank of its own
+CLASS_GROUPS = (
+    [(0, 0x0100, 0x010)] * 3,
+    [(1, 0x0200, 0x020), (1, 0x0200, 0x021), (1, 0x0200, 0x022)],
+    [(2, 0x0300, 0x030), (2, 0x0301, 0x030), (2, 0x0302, 0x030)],
+    [(3, 0x0400, 0x040), (3, 0x0400, 0x041), (3, 0x0410, 0x050), (3, 0x0411, 0x050),
+     (3, 0x0400, 0x042), (3, 0x0412, 0x050)],
+    [(4, 0x0500, 0x060), (4, 0x0501, 0x060), (4, 0x0510, 0x061), (4, 0x0511, 0x061),
+     (4, 0x0502, 0x060), (4, 0x0512, 0x061)],
+    [(5, 0x0600, 0x070), (5, 0x0600, 0x071), (5, 0x0700, 0x072), (5, 0x0700, 0x073),
+     (5, 0x0600, 0x074), (5, 0x0700, 0x075)],
+)
+
+
+def class_masks(case):
+    """Every template index fires alone in its class, for each class, by records and by the sweep.
+
+    In round r, template t of tile j takes class (t + j + r) mod 8 with a threshold of 2 below
+    index 8 and 3 from it. Each record moves one item of each kind, so no record fires two
+    templates of one class, and the sweep then reports the lower and the upper half apart.
+    """
+    for turn in range(8):
+        case.table_clear(all_tiles())
+
+        def write(indices):
+            for t in indices:
+                case.config({j: fm.template_lane(t, True, (t + j + turn) % 8, 2 if t < 8 else 3)
+                             for j in all_tiles()})
+
+        write(range(fm.TEMPLATES))
+        for group in CLASS_GROUPS:
+            for bank, row, column in group:
+                case.records({j: (bank, row, column, 1 << j) for j in all_tiles()})
+        case.drain()
+        for half in (range(8), range(8, 16)):
+            write(half)
+            case.settle()
 
 
 def build_status(entries):
@@ -1453,6 +1625,27 @@ def free_entry_order(case, entries):
         case.drain()
 
 
+def saturated_entries(case, entries):
+    """Every row, column and single-bit entry stays at 255 when counted past it.
+
+    Each line and single-bit entry takes two records more than its count needs to saturate, and
+    templates written afterwards at a threshold of 255 must find every one of them through the
+    sweep, with the bins that the records filled.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+    layouts = [Layout(case.rng, entries) for _ in all_tiles()]
+    tables = fill_tables(case, layouts, 0, entries)
+    everything = range(entries)
+    for _ in range(fm.COUNT_MAX + 2):
+        hit_lines(case, tables, everything)
+        hit_singles(case, tables, everything)
+    case.drain()
+    for t, shape in enumerate((fm.SINGLE, fm.ROW, fm.COLUMN, fm.BLOCK)):
+        case.template(all_tiles(), t, True, shape, fm.COUNT_MAX)
+    case.settle()
+
+
 def build_overflow(entries):
     case = Case("overflow", entries)
 
@@ -1535,6 +1728,8 @@ def build_overflow(entries):
     case.settle()
     case.records({j: (j, 0x0A0A + j, 0x0A1, 0) if j < 4 else (j, 0x0B0B, 0x0A0, 0) for j in all_tiles()})
     case.drain()
+
+    saturated_entries(case, entries)
 
     # free entries taken lowest first
     free_entry_order(case, entries)

@@ -164,6 +164,19 @@ def test_new_entries_take_the_lowest_free_entry():
     assert word == fm.result_word(fm.KIND_RECORD, 3, 1, 0x402, 0x402, fm.OVERFLOW_SINGLE, 0, 0)
 
 
+def test_block_threshold_zero_needs_a_fail():
+    tile = make_tile([(4, fm.BLOCK, 0, 0), (5, fm.BLOCK, 1, 0)])
+    assert tile.fireable() == []
+    word = tile.record(2, 3 << 13 | 0x40, 5 << 9 | 0x10, 1)[0]
+    assert word == fm.result_word(fm.KIND_RECORD, 3, 2, 3 << 13 | 0x40, 5 << 9 | 0x10, 0,
+                                  1 << fm.BLOCK, 1 << 4 | 1 << 5)
+    assert tile.record(2, 3 << 13 | 0x41, 5 << 9 | 0x11, 1)[0] is None
+    tile.configure(fm.template_lane(4, True, fm.BLOCK, 0))
+    assert [(s.template, s.items) for s in tile.settle()] == [(4, [(fm.KIND_BIN, 29)])]
+    tile.configure(fm.op_lane(fm.OP_TABLE_CLEAR))
+    assert tile.fireable() == []
+
+
 def test_disabled_template_never_fires():
     tile = make_tile()
     tile.configure(fm.template_lane(5, False, fm.SINGLE, 1))

@@ -7,6 +7,7 @@ SHELL := /bin/bash
 -include flow/checks.mk
 -include flow/scan_sim.mk
 -include flow/flat_timing.mk
+-include flow/handoff.mk
 
 .PHONY: help model-test cases bench lint early-tile early-top signoff
 

@@ -2,15 +2,26 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: tile-check-final top-check-final checks-test
+.PHONY: tile-check-final top-check-final tile-clock-report checks-test
 
 # Checks of the routed databases
 tile-check-final: $(TILE_DIR)/6_final.odb
-	$(OPENROAD) -python -exit -threads 2 scripts/check_floorplan.py $(TILE_DIR)/6_final.odb flow/fpc_tile_settings.mk
+	$(OPENROAD) -python -exit -threads 2 scripts/check_floorplan.py $(TILE_DIR)/6_final.odb flow/fpc_tile_settings.mk --routed
 
 top-check-final: $(TOP_DIR)/6_final.odb
 	$(OPENROAD) -python -exit -threads 2 scripts/check_top_floorplan.py $(TOP_DIR)/6_final.odb flow/top.mk \
 	  $(TOP_DIR)/2_floorplan.odb
+
+# Clock insertion delay and skew of the routed tile, one session a corner
+tile-clock-report: $(TILE_DIR)/6_final.odb
+	@for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(WC_NLDM_LIB_FILES)"; else libs="$(BC_NLDM_LIB_FILES)"; fi; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(TILE_DIR)/6_final.odb \
+	    CLOCK_SDC=constraints/fpc_tile_func.sdc CLOCK_SPEF=$(TILE_DIR)/6_final.spef \
+	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(TILE_LOGS)/clock_$$corner.log 2>&1 \
+	    || { tail -5 $(TILE_LOGS)/clock_$$corner.log; exit 1; }; \
+	  grep "^clock_report" $(TILE_LOGS)/clock_$$corner.log; \
+	done
 
 # Every check on bad copies of the placed databases
 # The databases are no prerequisites, so that the test never starts the flow.

@@ -3,34 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-  local name=$1
-  shift
-  echo "=== ${name}: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== ${name}: FAILED after $((SECONDS - start)) s"
-  fi
-}
-
-# Keep a verdict line, since signoff exits 0 on OPEN and PARTIAL
-signoff_step() {
-  local log=$1
-  shift
-  signoff "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [[ $status -eq 0 ]] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
-}
+source scripts/steps.sh
+SIGNOFF_VERDICTS="PASS OPEN PARTIAL"
 
 mkdir -p build/ci
 
@@ -55,17 +29,6 @@ step top-early signoff_step build/ci/top_early.log run signoff/fpc_top.toml --ea
 # Collect the function checks
 wait $function_job
 cat build/ci/function.log
-if [[ "$(cat build/ci/function.status 2>/dev/null)" == "0" ]]; then
-  passed=$((passed + 1))
-  echo "=== function: passed in $((SECONDS - function_start)) s"
-else
-  failed=$((failed + 1))
-  failures+=(function)
-  echo "=== function: FAILED after $((SECONDS - function_start)) s"
-fi
+count_step function "$(cat build/ci/function.status 2>/dev/null || echo 1)" "$function_start"
 
-for name in "${failures[@]}"; do
-  echo "failed step: ${name}"
-done
-echo "${passed} passed, ${failed} failed"
-[[ $failed -eq 0 ]]
+finish_steps ""

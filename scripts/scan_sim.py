@@ -21,6 +21,9 @@ TILES = ["u_tile_w0", "u_tile_w1", "u_tile_w2", "u_tile_w3", "u_tile_e0", "u_til
 CHAINS_TILE = 8
 CHAINS_TOP = 6
 CONTROLLER = "u_test_clock_ctrl"
+# Left out of scan by the flow: the test clock controller, and the reset synchronizer, whose first
+# stage must see only rst_n
+UNSCANNED = re.compile(r"^(u_test_clock_ctrl|u_reset_ctrl\.u_sync)[./]")
 INITIAL_STATES = ["zeros", "ones", "random"]
 
 LIBRARIES = [
@@ -129,6 +132,79 @@ def read_design(netlists, top, out):
     say(f"read {', '.join(str(path) for path in netlists)} in {seconds:.0f} s")
     with open(out / "design.json") as stream:
         return json.load(stream)["modules"]
+
+
+# Scan definitions
+
+SCAN_CHAIN = re.compile(r"^- (\S+)\s+(.*?);", re.M | re.S)
+ELEMENT = re.compile(r"(\S+) \( IN (\S+) \) \( OUT (\S+) \)(?: \( BITS (\d+) \))?")
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def read_scan_def(path, design):
+    if not path:
+        stop(f"no scan definition given for {design}")
+    source = Path(path)
+    if not source.is_file():
+        stop(f"scan definition {path} does not exist")
+    text = source.read_text()
+    found = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if not found or found.group(1) != design:
+        stop(f"{path} does not define the scan chains of {design}")
+    properties = dict(re.findall(r"^\s*DESIGN (\S+) STRING \"([^\"]*)\" ;", text, re.M))
+    section = re.search(r"^SCANCHAINS (\d+) ;\n(.*?)^END SCANCHAINS", text, re.M | re.S)
+    if not section:
+        stop(f"no SCANCHAINS section in {path}")
+    chains = {}
+    for name, body in SCAN_CHAIN.findall(re.sub(r"^#.*\n", "", section.group(2), flags=re.M)):
+        start = re.search(r"\+ START PIN scan_in\[(\d+)\]", body)
+        stop_pin = re.search(r"\+ STOP PIN scan_out\[(\d+)\]", body)
+        partition = re.search(r"\+ PARTITION (\S+) MAXBITS (\d+)", body)
+        ordered = body.split("+ ORDERED", 1)
+        if not (start and stop_pin and partition and len(ordered) == 2):
+            stop(f"chain {name} of {path} lacks a START PIN, STOP PIN, PARTITION with MAXBITS or ORDERED list")
+        index = int(start.group(1))
+        if index in chains:
+            stop(f"{path} defines chain scan_in[{index}] twice")
+        chains[index] = {
+            "name": name, "stop": int(stop_pin.group(1)), "clock": partition.group(1),
+            "length": int(partition.group(2)),
+            "elements": [(plain_name(element), pin_in, pin_out, int(bits or 1))
+                         for element, pin_in, pin_out, bits in ELEMENT.findall(ordered[1].split("+ STOP")[0])]}
+    if len(chains) != int(section.group(1)):
+        stop(f"{path} announces {section.group(1)} chains and defines {len(chains)}")
+    say(f"read {len(chains)} chain definitions of {design} from {path}")
+    return properties, chains
+
+
+# Hold each defined chain to the one traced in the netlist
+def compare_definition(index, defined, traced):
+    if defined is None:
+        return "no definition"
+    if defined["stop"] != index:
+        return f"defined to end at scan_out[{defined['stop']}]"
+    elements = defined["elements"]
+    counted = sum(bits for *_, bits in elements)
+    if counted != defined["length"]:
+        return f"MAXBITS {defined['length']} but its elements hold {counted} flops"
+    if defined["length"] != traced["length"]:
+        return f"defined with {defined['length']} flops, the netlist has {traced['length']}"
+    for position, (want, have) in enumerate(zip(elements, traced["elements"])):
+        if want != have:
+            return f"element {position} is {' '.join(map(str, want))} in the definition, {' '.join(map(str, have))} in the netlist"
+    if len(elements) != len(traced["elements"]):
+        return f"{len(elements)} elements defined, {len(traced['elements'])} in the netlist"
+    return None
+
+
+def definition_row(clock, level):
+    if level == "tile":
+        return 0 if clock == "clk" else None
+    found = re.match(r"^shift_ph([0-3])$", clock)
+    return int(found.group(1)) if found else None
 
 
 # Chain tracing
@@ -265,6 +341,7 @@ def walk(module, index, taken, tile_chains):
         raise TraceError(f"scan_in[{index}] is missing or tied")
     flops = []
     tiles = []
+    elements = []
     length = 0
     inverted = False
     where = f"scan_in[{index}]"
@@ -279,12 +356,13 @@ def walk(module, index, taken, tile_chains):
         if kind == "port":
             if position != index:
                 raise TraceError(f"{where} reaches scan_out[{position}] after {length} flops")
-            return {"length": length, "inverted": inverted, "flops": flops, "tiles": tiles}
+            return {"length": length, "inverted": inverted, "flops": flops, "tiles": tiles, "elements": elements}
         if kind == "tile":
             inner = tile_chains.get(position)
             if inner is None:
                 raise TraceError(f"{where} enters {name}/scan_in[{position}], whose tile chain cannot be traced")
             tiles.append((name, position))
+            elements.append((name, f"scan_in[{position}]", f"scan_out[{position}]", inner["length"]))
             length += inner["length"]
             inverted ^= inner["inverted"]
             bit = module.pin_bit(name, "scan_out", position)
@@ -297,6 +375,7 @@ def walk(module, index, taken, tile_chains):
                              f"{taken[name]}")
         taken[name] = index
         flops.append(name)
+        elements.append((name, "SI", "QN", 1))
         length += 1
         inverted = not inverted
         bit = module.pin_bit(name, "QN")
@@ -368,16 +447,16 @@ def trace_top(module, tile_chains, tile_errors):
         say(f"{TILE_MODULE} chain {index} cannot be traced: {text}")
     problems = []
 
-    # Check that only the test clock controller holds flops without scan
+    # Check that only the test clock controller and the reset synchronizer hold flops without scan
     scan = [cell for cell in module.cells if SCAN_FLOP.match(module.kind(cell))]
     loose = [cell for cell in scan if cell not in taken]
     plain = [cell for cell in module.cells
-             if PLAIN_FLOP.match(module.kind(cell)) and not re.match(rf"^{CONTROLLER}[./]", cell)]
+             if PLAIN_FLOP.match(module.kind(cell)) and not UNSCANNED.match(cell)]
     if loose:
         problems.append(f"{module.name}: {len(loose)} scan flops on no chain, first {loose[0]}")
     if plain:
-        problems.append(f"{module.name}: {len(plain)} flops or latches outside {CONTROLLER} without scan, "
-                        f"first {plain[0]}")
+        problems.append(f"{module.name}: {len(plain)} flops or latches without scan outside the test clock "
+                        f"controller and the reset synchronizer, first {plain[0]}")
 
     # Check that the top's chain flops and every tile shift on the controller's shift enable
     roots = enable_sources(module, taken)
@@ -396,7 +475,7 @@ def trace_top(module, tile_chains, tile_errors):
             problems.append(f"{module.name}: shift enable from {'inverted ' if inverted else ''}{root}, "
                             f"not from {CONTROLLER}")
     say(f"{module.name}: {len(scan)} scan flops, {len(taken)} on chains, {len(plain)} plain flops outside "
-        f"{CONTROLLER}")
+        f"the test clock controller and the reset synchronizer")
     return chains, errors, problems
 
 
@@ -572,6 +651,8 @@ def main():
     parser = argparse.ArgumentParser(description="Staggered-shift scan simulation")
     parser.add_argument("--tile", help="tile netlist (.v) or database (.odb)")
     parser.add_argument("--top", help="top netlist or database, simulated with the tile for every instance")
+    parser.add_argument("--tile-def", help="scan definitions of the tile (DEF SCANCHAINS)")
+    parser.add_argument("--top-def", help="scan definitions of the top, with --top")
     parser.add_argument("--out", help="build folder, default build/scansim/tile or build/scansim/top")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", default="2")
@@ -590,25 +671,55 @@ def main():
     top = TOP_MODULE if args.top else TILE_MODULE
     modules = read_design(netlists, top, out)
 
+    # Read the scan definitions, which the simulation takes its chains from
+    tile_properties, tile_defined = read_scan_def(args.tile_def, TILE_MODULE)
+    properties, defined = (read_scan_def(args.top_def, TOP_MODULE) if args.top
+                           else (tile_properties, tile_defined))
+
     # Trace every chain
     tile_chains, tile_errors, problems = trace_tile(Module(TILE_MODULE, modules[TILE_MODULE]))
+    for index, chain in tile_chains.items():
+        difference = compare_definition(index, tile_defined.get(index), chain)
+        if difference:
+            tile_errors[index] = f"{TILE_MODULE} definition of chain {index}: {difference}"
+    for index in tile_errors:
+        tile_chains.pop(index, None)
     if args.top:
         chains, errors, more = trace_top(Module(TOP_MODULE, modules[TOP_MODULE]), tile_chains, tile_errors)
         problems += more
-        rows = {index: (index // CHAINS_TILE) % 4 if index < len(TILES) * CHAINS_TILE else 0
-                for index in range(len(TILES) * CHAINS_TILE + CHAINS_TOP)}
+        total = len(TILES) * CHAINS_TILE + CHAINS_TOP
+        for index, chain in list(chains.items()):
+            difference = compare_definition(index, defined.get(index), chain)
+            if difference:
+                errors[index] = f"definition: {difference}"
+                del chains[index]
     else:
         chains, errors = tile_chains, tile_errors
-        rows = {index: 0 for index in range(CHAINS_TILE)}
+        total = CHAINS_TILE
+    if sorted(defined) != list(range(total)):
+        problems.append(f"the definitions hold chains {sorted(defined)[:4]}..., not 0 to {total - 1}")
+
+    # Take each chain's phase and length from its definition
+    rows = {}
+    for index in range(total):
+        clock = defined[index]["clock"] if index in defined else None
+        rows[index] = definition_row(clock, level) if clock else 0
+        if clock and rows[index] is None:
+            errors[index] = f"definition names clock {clock}, which is no shift clock of the {level}"
+            chains.pop(index, None)
+            rows[index] = 0
+    if properties.get("SCAN_ENABLE") != "scan_en":
+        problems.append(f"the definitions name scan enable {properties.get('SCAN_ENABLE')}, "
+                        f"and the simulation drives scan_en")
     for index in sorted(errors):
-        say(f"chain {index} cannot be traced: {errors[index]}")
+        say(f"chain {index} fails: {errors[index]}")
     lengths = [chain["length"] for chain in chains.values()]
     if lengths:
         say(f"traced {len(chains)} of {len(rows)} chains, {min(lengths)} to {max(lengths)} flops")
     else:
         say(f"traced none of {len(rows)} chains")
     chain_file = out / "chains.txt"
-    chain_file.write_text("".join(f"{index} {chains[index]['length']} {int(chains[index]['inverted'])} "
+    chain_file.write_text("".join(f"{index} {defined[index]['length']} {int(chains[index]['inverted'])} "
                                   f"{rows[index]}\n" for index in sorted(chains)))
 
     # Build and run from three initial states
@@ -645,7 +756,7 @@ def main():
         if index < len(TILES) * CHAINS_TILE and args.top:
             label += f" {TILES[index // CHAINS_TILE]}/scan_in[{index % CHAINS_TILE}]"
         if index in errors:
-            print(f"FAIL {label}: cannot trace: {errors[index]}")
+            print(f"FAIL {label}: {errors[index]}")
             continue
         chain = chains[index]
         verdicts = []

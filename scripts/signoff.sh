@@ -3,33 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-  local name=$1
-  shift
-  echo "=== ${name}: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== ${name}: FAILED after $((SECONDS - start)) s"
-  fi
-}
-
-# Pass only on SIGNOFF PASS, and keep the log
-signoff_step() {
-  local log=$1
-  shift
-  signoff "$@" 2>&1 | tee "$log"
-  grep -q '^SIGNOFF PASS' "$log"
-}
+source scripts/steps.sh
 
 mkdir -p build/logs
 
@@ -49,10 +23,14 @@ step signoff-top-shift signoff_step build/logs/signoff_top_shift.log run signoff
 
 # The project's own checks on the final layouts
 step tile-check make tile-check-final
+step tile-clock make tile-clock-report
 step top-check make top-check-final
 step flat-timing make flat-timing
 step scan-sim make scan-sim
 step fourstate bash scripts/fourstate.sh
 
-echo "signoff: ${passed} passed, ${failed} failed${failures[*]:+: ${failures[*]}}"
-[[ $failed -eq 0 ]]
+# Hand-off views, and their constraints read back against sign-off's slack
+step handoff make handoff
+step handoff-check make handoff-check
+
+finish_steps "signoff: "

@@ -1,0 +1,50 @@
+# Step helpers for ci.sh and signoff.sh
+
+passed=0
+failed=0
+failures=()
+
+# Count a step from its exit status
+count_step() {
+  local name=$1 status=$2 start=$3
+  if [[ $status -eq 0 ]]; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ${name}: FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  local status=0
+  "$@" || status=$?
+  count_step "$name" "$status" "$start"
+}
+
+# Run signoff and keep its log. signoff exits 0 on OPEN and PARTIAL too, so the
+# step passes only on a verdict line named in SIGNOFF_VERDICTS.
+SIGNOFF_VERDICTS=${SIGNOFF_VERDICTS:-PASS}
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [[ $status -eq 0 ]] && grep -qE "^SIGNOFF (${SIGNOFF_VERDICTS// /|})" "$log"
+}
+
+# List the failed steps and give the count as the last line
+finish_steps() {
+  local label=$1
+  for name in "${failures[@]}"; do
+    echo "failed step: ${name}"
+  done
+  echo "${label}${passed} passed, ${failed} failed"
+  [[ $failed -eq 0 ]]
+}

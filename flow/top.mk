@@ -3,7 +3,7 @@
 TOP_DIR ?= build/fpc_top
 TOP_HASH := $(TOP_DIR)/hash
 TOP_LOGS := $(TOP_DIR)/logs
-TOP_THREADS := 8
+TOP_THREADS := $(FLOW_THREADS)
 TOP_CLOCK_PS := 1111
 TOP_PLACE_DENSITY ?= 0.35
 TOP_CHAINS := 6
@@ -13,6 +13,12 @@ TOP_HOLD_MARGIN := 10
 TOP_HOLD_BUFFER_PERCENT := 60
 TOP_SETUP_ITERATIONS := 100
 TOP_GRT_ADJUSTMENT := 0.10
+
+# Rip-up rounds of global routing
+# Two long test nets at the west edge, between repeaters in two channels, stayed on M3 over
+# tile w1 with 10 rounds (526 overflows), while M7 above the tile was 6% used.
+TOP_GRT_ITERATIONS := 50
+TOP_GRT_SLEW_MARGIN := 20
 
 # Layers: M8 and M9 carry only the power grid
 TOP_SIGNAL_LAYERS := M2-M7
@@ -65,16 +71,16 @@ TILE_VIEW_LIBS_FF := $(BC_NLDM_LIB_FILES)
 # views never starts the tile flow.
 $(TOP_HASH)/tile_views.sha: FORCE | $(TOP_HASH)
 	@test -n "$(TILE_VIEW_SOURCE)" || (echo "views: no tile database in $(TILE_DIR)"; exit 1)
-	@$(PYTHON) flow/stamp.py $@ $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) flow/tile_views.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) flow/views.tcl \
 	  --setting "TILE_VIEW_PROPAGATED=$(TILE_VIEW_PROPAGATED)"
 $(TOP_TILE_LEF) $(TOP_TILE_LIBS) &: $(TOP_HASH)/tile_views.sha | $(TOP_LOGS)
 	@for corner in SS TT FF; do \
 	  echo "views: $$corner from $(TILE_VIEW_SOURCE)"; \
 	  case $$corner in SS) libs="$(TILE_VIEW_LIBS_SS)";; TT) libs="$(TILE_VIEW_LIBS_TT)";; FF) libs="$(TILE_VIEW_LIBS_FF)";; esac; \
-	  $(TOP_ENV) STAGE_INPUT=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=$$corner \
+	  $(TOP_ENV) VIEW_LEVEL=tile STAGE_INPUT=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=$$corner \
 	    VIEW_LIBS="$$libs" VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_PROPAGATED=$(TILE_VIEW_PROPAGATED) \
 	    VIEW_LEF=$$(test $$corner = SS && echo 1 || echo 0) \
-	    $(OPENROAD) -exit -no_init flow/tile_views.tcl > $(TOP_LOGS)/tile_views_$$corner.log 2>&1 \
+	    $(OPENROAD) -exit -no_init flow/views.tcl > $(TOP_LOGS)/tile_views_$$corner.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/tile_views_$$corner.log; exit 1); \
 	done
 
@@ -98,12 +104,13 @@ $(TOP_DIR)/2_1_floorplan.odb: $(TOP_HASH)/2_1_floorplan.sha
 	  $(OPENROAD) -exit -no_init flow/top_floorplan.tcl)
 	@grep "^floorplan" $(TOP_LOGS)/2_1_floorplan.log
 
-# Scan flop swap, the test clock controller left out
-$(eval $(call top_hash,2_1_scan,$(TOP_DIR)/2_1_floorplan.odb flow/top_scan_swap.py,))
+# Scan flop swap, the test clock controller and the reset synchronizer left out
+TOP_SCAN_EXCLUDE := u_test_clock_ctrl. u_reset_ctrl.u_sync.
+$(eval $(call top_hash,2_1_scan,$(TOP_DIR)/2_1_floorplan.odb flow/top_scan_swap.py,TOP_SCAN_EXCLUDE))
 $(TOP_DIR)/2_1_scan.odb: $(TOP_HASH)/2_1_scan.sha
 	@echo "top: scan swap"
 	@$(call top_run,2_1_scan,STAGE_INPUT=$(TOP_DIR)/2_1_floorplan.odb STAGE_OUTPUT=$@ \
-	  SCAN_ENABLE_NET=shift_enable SCAN_EXCLUDE=u_test_clock_ctrl. \
+	  SCAN_ENABLE_NET=shift_enable SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
 	  $(OPENROAD) -python -exit flow/top_scan_swap.py)
 	@grep "^scan_swap" $(TOP_LOGS)/2_1_scan.log
 
@@ -139,12 +146,13 @@ $(TOP_DIR)/3_1_gplace.odb: $(TOP_HASH)/3_1_gplace.sha
 	  $(OPENROAD) -exit -no_init flow/top_gplace.tcl)
 
 # Scan stitching
-$(eval $(call top_hash,3_1_stitch,$(TOP_DIR)/3_1_gplace.odb flow/top_scan_stitch.py,TOP_CHAINS))
+TOP_STITCH_SCRIPT ?= flow/top_scan_stitch.py
+$(eval $(call top_hash,3_1_stitch,$(TOP_DIR)/3_1_gplace.odb $(TOP_STITCH_SCRIPT) flow/scan_chains.py,TOP_CHAINS))
 $(TOP_DIR)/3_1_stitch.odb: $(TOP_HASH)/3_1_stitch.sha
 	@echo "top: scan stitching"
 	@$(call top_run,3_1_stitch,STAGE_INPUT=$(TOP_DIR)/3_1_gplace.odb STAGE_OUTPUT=$@ \
 	  CHAINS=$(TOP_CHAINS) FIRST_CHAIN=64 ASYNC_PORTS=rst_n CLOCK_TAP=u_tap_top.u_combine CHAIN_FILE=$(TOP_DIR)/scan_chains.txt \
-	  $(OPENROAD) -python -exit flow/top_scan_stitch.py)
+	  $(OPENROAD) -python -exit $(TOP_STITCH_SCRIPT))
 	@grep "^scan_stitch" $(TOP_LOGS)/3_1_stitch.log
 
 # Port buffers and repair
@@ -195,7 +203,7 @@ $(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/2_floorplan.odb flow/top_bump_sources.p
 
 # Back end: clock tree, routing, extraction and stream-out
 TOP_BACK := REPORT_DIR=$(TOP_DIR)/reports HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) LOAD_SCRIPT=flow/top_load.tcl
-$(eval $(call top_hash,4_cts,$(TOP_DIR)/3_place.odb flow/top_load.tcl flow/top_cts.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_CTS_ROOT_BUF TOP_CTS_BUFS TOP_HOLD_MARGIN TOP_SETUP_ITERATIONS TOP_HOLD_BUFFER_PERCENT))
+$(eval $(call top_hash,4_cts,$(TOP_DIR)/3_place.odb flow/top_load.tcl flow/top_cts.tcl flow/top_clock_report.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_CTS_ROOT_BUF TOP_CTS_BUFS TOP_HOLD_MARGIN TOP_SETUP_ITERATIONS TOP_HOLD_BUFFER_PERCENT))
 $(TOP_DIR)/4_cts.odb: $(TOP_HASH)/4_cts.sha | $(TOP_DIR)/reports
 	@echo "top: clock tree"
 	@$(call top_run,4_cts,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/3_place.odb STAGE_OUTPUT=$@ \
@@ -203,12 +211,12 @@ $(TOP_DIR)/4_cts.odb: $(TOP_HASH)/4_cts.sha | $(TOP_DIR)/reports
 	  $(OPENROAD) -exit -no_init flow/top_cts.tcl)
 	@grep "^worst slack\|^tns" $(TOP_LOGS)/4_cts.log | tail -3
 
-$(eval $(call top_hash,5_1_grt,$(TOP_DIR)/4_cts.odb flow/top_load.tcl flow/load_built.tcl flow/global_route.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_GRT_ADJUSTMENT TOP_HOLD_MARGIN TOP_SETUP_ITERATIONS TOP_SIGNAL_LAYERS))
+$(eval $(call top_hash,5_1_grt,$(TOP_DIR)/4_cts.odb flow/top_load.tcl flow/load_built.tcl flow/top_global_route.tcl flow/top_clock_report.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_GRT_ADJUSTMENT TOP_GRT_ITERATIONS TOP_GRT_SLEW_MARGIN TOP_HOLD_MARGIN TOP_SETUP_ITERATIONS TOP_SIGNAL_LAYERS))
 $(TOP_DIR)/5_1_grt.odb: $(TOP_HASH)/5_1_grt.sha | $(TOP_DIR)/reports
 	@echo "top: global routing"
 	@$(call top_run,5_1_grt,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/4_cts.odb STAGE_OUTPUT=$@ \
-	  GRT_LAYERS=$(TOP_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_ITERATIONS=10 GRT_ALLOW_CONGESTION=1 \
-	  $(OPENROAD) -exit -no_init flow/global_route.tcl)
+	  GRT_LAYERS=$(TOP_SIGNAL_LAYERS) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) \
+	  $(OPENROAD) -exit -no_init flow/top_global_route.tcl)
 	@grep "^worst slack\|^tns\|Total overflow\|GRT-0096" $(TOP_LOGS)/5_1_grt.log | tail -5
 
 $(eval $(call top_hash,5_route,$(TOP_DIR)/5_1_grt.odb flow/top_load.tcl flow/load_built.tcl flow/detail_route.tcl,TOP_SIGNAL_LAYERS))
@@ -218,10 +226,28 @@ $(TOP_DIR)/5_route.odb: $(TOP_HASH)/5_route.sha | $(TOP_DIR)/reports
 	  $(OPENROAD) -exit -no_init flow/detail_route.tcl)
 	@grep "DRT-0199\|violations\|ANT-0002" $(TOP_LOGS)/5_route.log | tail -4
 
-$(eval $(call top_hash,6_final,$(TOP_DIR)/5_route.odb flow/top_load.tcl flow/load_built.tcl flow/final.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
+# Timing ECO: extraction in a session of its own, then hold buffers and threshold swaps, routed again
+TOP_ECO_HOLD_MARGIN := 6
+TOP_ECO_SETUP_MARGIN := 6
+TOP_ECO_SLEW_MARGIN := 10
+$(eval $(call top_hash,5_2_extract,$(TOP_DIR)/5_route.odb flow/top_load.tcl flow/load_built.tcl flow/extract.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
+$(TOP_DIR)/5_route.spef: $(TOP_HASH)/5_2_extract.sha
+	@echo "top: extraction for the ECO"
+	@$(call top_run,5_2_extract,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_route.odb SPEF_OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/extract.tcl)
+
+$(eval $(call top_hash,5_2_eco,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top_load.tcl flow/load_built.tcl flow/top_eco.tcl flow/eco_route.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_SIGNAL_LAYERS))
+$(TOP_DIR)/5_2_eco.odb: $(TOP_HASH)/5_2_eco.sha | $(TOP_DIR)/reports
+	@echo "top: timing ECO"
+	@$(call top_run,5_2_eco,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_route.odb STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/5_route.spef \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) FILL_CELLS="$(FILL_CELLS)" \
+	  $(OPENROAD) -exit -no_init flow/top_eco.tcl)
+	@grep "^eco" $(TOP_LOGS)/5_2_eco.log
+
+$(eval $(call top_hash,6_final,$(TOP_DIR)/5_2_eco.odb flow/top_load.tcl flow/load_built.tcl flow/final.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
 $(TOP_DIR)/6_final.odb: $(TOP_HASH)/6_final.sha | $(TOP_DIR)/reports
 	@echo "top: final"
-	@$(call top_run,6_final,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_route.odb STAGE_OUTPUT=$@ \
+	@$(call top_run,6_final,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_2_eco.odb STAGE_OUTPUT=$@ \
 	  $(OPENROAD) -exit -no_init flow/final.tcl)
 	@grep "^final" $(TOP_LOGS)/6_final.log
 
@@ -234,18 +260,18 @@ $(TOP_DIR)/6_final.gds: $(TOP_HASH)/6_gds.sha
 # Top views, one openroad session for each corner, with the tile's view of that corner
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/fpc_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/fpc_top_$(corner).lib)
-$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb flow/top_views.tcl $(TOP_TILE_LIBS) | $(TOP_LOGS)
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb flow/views.tcl $(TOP_TILE_LIBS) | $(TOP_LOGS)
 	@for corner in SS TT FF; do \
 	  echo "top views: $$corner"; \
 	  case $$corner in SS) libs="$(TILE_VIEW_LIBS_SS)";; TT) libs="$(TILE_VIEW_LIBS_TT)";; FF) libs="$(TILE_VIEW_LIBS_FF)";; esac; \
-	  $(TOP_ENV) STAGE_INPUT=$(TOP_DIR)/6_final.odb VIEWS_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
+	  $(TOP_ENV) VIEW_LEVEL=top STAGE_INPUT=$(TOP_DIR)/6_final.odb VIEWS_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
 	    VIEW_LIBS="$$libs $(TILE_VIEWS)/fpc_tile_$$corner.lib" VIEW_SPEF=$(TOP_DIR)/6_final.spef \
 	    VIEW_LEF=$$(test $$corner = SS && echo 1 || echo 0) \
-	    $(OPENROAD) -exit -no_init flow/top_views.tcl > $(TOP_LOGS)/top_views_$$corner.log 2>&1 \
+	    $(OPENROAD) -exit -no_init flow/views.tcl > $(TOP_LOGS)/top_views_$$corner.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/top_views_$$corner.log; exit 1); \
 	done
 
-.PHONY: tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts-image top-cts top-grt top-route top-final top-gds top-final-image top-views
+.PHONY: top-eco tile-views top-synth top-floorplan top-place top-report top-image top-sources top-check top-cts-image top-cts top-grt top-route top-final top-gds top-final-image top-views
 tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -259,6 +285,7 @@ top-sources: $(TOP_DIR)/bump_sources.toml
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_2_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -15,6 +15,11 @@ foreach lib [concat $::env(LIB_FF) $::env(TILE_LIB_FF)] {
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(FLOW_SDC)
 
+# Hold every pin to the cells' slew limit of 320 ps, the tiles' pins too
+# The tiles' views carry no limit, so repair left slews of up to 0.73 ns on
+# long nets into their scan inputs, where the first cell inside reads them.
+set_max_transition 320 [current_design]
+
 # Set the wire model, the cells that stay unused and the layers
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE)]

@@ -254,9 +254,15 @@ if not members:
 report.check("regions", failures, f"{members} members of {len(list(regions.getGroups()))} spine regions within "
                                   f"{REGION_ALLOWANCE_UM:g} um of them, {strays} partly outside by up to {worst:.3f} um")
 
-# The top's own scan chains
+# The top's own scan chains, which leave out the reset synchronizer's stages
 chains = {index: (block.findBTerm(f"scan_in[{index}]"), block.findBTerm(f"scan_out[{index}]")) for index in TOP_CHAINS}
-flops = {inst.getName() for inst in own}
+synchronizer = [inst for inst in own if inst.getName().startswith("u_reset_ctrl.u_sync.")]
+flops = {inst.getName() for inst in own if inst not in synchronizer}
 check_chains(report, chains, flops, "u_test_clock_ctrl.")
+scanned = [inst.getName() for inst in synchronizer if inst.findITerm("SI") is not None]
+failures = [f"{len(scanned)} reset synchronizer stages are scan flops, first {scanned[0]}"] if scanned else []
+if not synchronizer:
+    failures.append("no reset synchronizer stage found")
+report.check("synchronizer", failures, f"{len(synchronizer)} reset synchronizer stages, none of them a scan flop")
 
 report.finish()

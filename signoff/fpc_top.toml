@@ -119,13 +119,12 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # Asynchronous reset pin
-# Scan puts a mux on each stage's input, selected by the test clock controller's
-# shift enable, which stays low in func.
+# The synchronizer's two stages are left out of scan, as the test clock
+# controller's flops are, so no scan mux gates the first stage.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-gated_by = ["u_test_clock_ctrl.shift_enable"]
 reason = "an outside pin, synchronized by two flops on the top's tap clock"
 
 # Reset pin in the test modes
@@ -133,4 +132,4 @@ reason = "an outside pin, synchronized by two flops on the top's tap clock"
 scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]
-reason = "the synchronizer's flops are scan cells on scan_clk here, and the tester holds rst_n steady through a test"
+reason = "the synchronizer's flops run on scan_clk here, off the scan chains, and the tester holds rst_n steady through a test"

@@ -30,11 +30,11 @@ lib = { slow = "build/fpc_tile/views/fpc_tile_SS.lib", typical = "build/fpc_tile
 report = "build/signoff/fpc_tile_shift/report.json"
 
 # Activity for power, after every chain holds random data
-# Each tile's power is the tile's own shift run's (6.033 mW). Given only by
+# Each tile's power is the tile's own shift run's (5.293 mW). Given only by
 # the report above, the tiles drew no current in the top's IR analysis.
 [power]
 mode = "shift"
 workload = "test=shift"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-macro_mw.fpc_tile = 6.033
+macro_mw.fpc_tile = 5.293

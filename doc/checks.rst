@@ -29,8 +29,8 @@ Checks
    * - utilization
      - tile
      - area of the standard cells and taps over the core area, without fill and decap cells
-     - at most 57%, and at least 57% divided by the flow's growth allowance (``TILE_GROWTH``), less 0.5%, which is the scan netlist's planned share before growth
-     - 1,725 added BUFx16f cells, 58.0%
+     - at most 57%, and at least 57% divided by the flow's growth allowance (``TILE_GROWTH``), less 0.5%, which is the scan netlist's planned share before growth. On the routed tile (``--routed``, as ``make tile-check-final`` runs it) at least 56%.
+     - 1,725 added BUFx16f cells, 58.0%, and the routed tile of run ``tile-eco`` at 58.7%
    * - pin sides
      - tile
      - edge of each port as in the specification's pin table, the spine side being the east edge of the abstract
@@ -96,6 +96,11 @@ Checks
      - center of each clock tap's cells against the center of its row on the spine, and of the top's tap against the die center, the clock of each tile traced to its row's tap, and every own register of the top traced to the top's tap
      - 2 um
      - the tap of row 2 moved 20 um north
+   * - synchronizer
+     - top
+     - masters of the reset synchronizer's two stages
+     - neither a scan flop
+     - the routed top of run ``top-route``, whose first stage was a scan flop on chain 64
    * - regions
      - top
      - members of the spine regions that the floorplan made, which are dropped after global placement, against the region boxes

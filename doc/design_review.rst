@@ -125,18 +125,18 @@ The plan was reviewed twice against the requirements alone, by working concrete 
    * - FS-1
      - A block template with a threshold of 0 fires on every bin in the RTL, because the RTL treats every bin as valid, while the interface and the model count only bins with a nonzero count.
      - low
-     - Open. No case uses a threshold of 0 yet, so the bench does not show the difference.
-     - none yet
+     - The sweep takes a bin as valid only while its count is not zero, as the record path and the model do, so a block template with a threshold of 0 fires on a bin's first fail and never on an empty bin.
+     - bench run ``sweep``: block templates at thresholds 0 and 1 written before the fails, after them and across a table clear in every tile, first and last bins included. The run fails on the RTL before the fix with 512 sweep words for empty bins.
    * - FS-2
      - The tree builder puts each clock gate's clock about 160 ps ahead of its registers, and the condition-bit gates took the sweep's write decision, which settles late. The first tree missed setup by 125 ps at those gates.
      - high
      - The gates open on the select alone, and the bits hold through their data path when the sweep drops its item.
      - the bench (unchanged, passes) and the tile's clock-tree run
    * - FS-3
-     - Registers behind the tile's 305 clock gates arrive up to 205 ps after the free ones. Hold repair adds 7,001 buffers, and setup in func misses by 34 ps.
+     - Hold repair adds 7,001 buffers to the tile (13% of its cells), the routed tile reads 58.7% against 57%, and setup in func misses by 34 ps. The registers of one table entry lie along the whole height of the tile, each gate drives them through a buffered branch, and the stitcher's snake joins flops of different branches in 7,504 of 8,925 links, 4,970 of which need hold buffers. (A gap of about 200 ps between gated and free registers, read first, came from a latency report with SS and FF loaded together. One corner at a time, the routed tile's registers spread over 58 ps at SS, gated and free alike.)
      - high
-     - Partly closed. Five tree settings were tried without closing the gap. A threshold-swap ECO on the routed tile met setup (+6.4 ps), and the utilization of 58.7% stays open. Grouping each gate's registers in placement, or computing the enables a cycle earlier, is the next step.
-     - the tile's clock-tree, ECO and sign-off runs
+     - Each gate gets a copy for every cluster of up to 16 of its registers within 30 um, placed at the cluster, and the tree is built on the root net alone. The chains keep each gated net's flops, and the free flops of each 10 um square, together. Placement density follows utilization. Hold buffers fell to 1,542, the routed tile reads 56.5%, skew is 54.0 ps at SS and 38.5 ps at FF, and 536 cells were swapped to SLVT.
+     - the tile's clock-gate run and its sign-off
    * - FS-4
      - Extraction drops the router's patches, so a database written after it loses 11,817 minimum-area fixes and the stream-out joins away short paths.
      - high
@@ -155,15 +155,36 @@ The plan was reviewed twice against the requirements alone, by working concrete 
    * - FS-7
      - The top's netlist has a single tie cell for all its constant loads, spread along the spine, and gives each of a tile's three constant outputs a net of its own, which the tile's one tie cell shorts.
      - medium
-     - A tie cell for each constant load at the top, which cleared the tap gates' slew. The shorts stay open: the top's nets on the three outputs were dropped, but lvs compares each tile pin, connected or not. Each constant output needs a tie cell of its own inside the tile.
+     - A tie cell for each constant load at the top, which cleared the tap gates' slew, and a tie cell for each constant output in the tile, given by the tile's repair stage. The outputs stay, so that the tile's result port keeps the whole result word of the interface. Dropping them would change the frozen RTL to save three tie cells.
      - sign-off's electrical and lvs checks of the routed top
    * - FS-8
      - The top's register tree leaves port registers up to 86 ps from the mean arrival at SS, against 55.5 ps, and some of its trunk buffers drive registers directly, with clock-pin slews up to 163 ps at TT against 60 ps.
      - medium
-     - Open. The next step is to balance the port registers after the tree with delay buffers on their leaf nets, and to keep registers off the trunk.
-     - sign-off's clocks check of the routed top
+     - After the tree, registers on trunk or spread nets go behind leaf buffers in groups within 30 um, and port registers that arrive more than 20 ps early get a delay buffer on their leaf net.
+     - the top's clock reports after the tree and on the routed development build (no port register beyond 55.5 ps at any corner, no clock pin over 60 ps at TT), and sign-off's clocks check of the final top, which still fails on 6 port registers late by up to 60.0 ps at SS and one clock pin at 77.2 ps at TT (open)
    * - FS-9
      - The top's scan chains pass through the reset synchronizer's first stage, which then feeds a scan input besides the second stage.
      - medium
-     - Open. The stitcher keeps chains from ending on a first stage. The first stage should leave the chains, as the test clock controller does.
-     - sign-off's crossings check of the routed top
+     - Both synchronizer stages are left out of scan, as the test clock controller is. The chains stay at 569 to 570 flops.
+     - the top floorplan check's synchronizer item (seen to fail on the top of run ``top-route``) and sign-off's crossings check
+   * - FS-10
+     - Sign-off's mutant draw found four faults that the bench missed: a class bit of one template index lost from record words, a row taken by the sweep as a decoder partner when it differs in two bits, a saturated count that drops when hit again, and stored condition bits cleared by a sweep visit that a configuration word blocks.
+     - low
+     - Directed sections in the cases: every template index alone in each class by records and by the sweep (``config``), rows two bits apart in every entry (``sweep``), cross partners held across a blocked sweep (``sweep``), and every entry counted past 255 (``overflow``). Two top mutants stay alive. The reset of one tile's template-write flag differs only in the second cycle of a reset, where every reader is masked, so it shows only with an ``rst_n`` pulse shorter than the 8 cycles that the interface requires. The shift enable held low in slot 0 changes only the scan chains, which the RTL does not have, so no port of ``fpc_top`` shows it in RTL. The clock-structure test catches it (48 of 143 checks fail).
+     - sign-off's mutants check: tile 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20
+
+   * - FS-11
+     - The tile's timing views leave out the 5% derates, which ``write_timing_model`` ignores, while flat timing derates the tile's own clock tree and data paths. The view of ``res_credit[7]`` into tile e3 read hold 12.4 ps better than flat timing.
+     - high
+     - The views script times every input without and with the derates and adds the difference to the model's setup and hold values.
+     - flat timing against the views on the routed top (within 1 ps on five boundary paths)
+   * - FS-12
+     - No slew limit held the tiles' input pins, so a 277 um scan-input net on a BUFx3 reached tile e2 with 0.70 ns of slew at SS and missed setup in flat timing.
+     - medium
+     - The top's flow holds every pin, tile pins included, to the cells' 320 ps, and repairs slew after global routing with a 20% margin.
+     - flat timing of the final top (setup met in every mode, ``scan_in[48]`` included), and sign-off's electrical check, which fails on repeaters that the top's ECO added (open)
+   * - FS-13
+     - Routed, the top's clock tree differs from its estimate by up to 30 ps between gated branches, so a top that met hold at global route missed it by 20.6 ps at FF on scan hops between ingress lanes.
+     - high
+     - An ECO stage on the routed top repairs hold with a 6 ps margin and setup by threshold swaps on the extracted parasitics, and routes the changed nets again.
+     - the top's ECO stage and sign-off of the final top (hold +1.9 ps at FF in func, met in every mode)

@@ -260,7 +260,7 @@ Both promotions can happen for one record. A cleared single-bit entry loses its 
 Templates and results
 ---------------------
 
-The condition of template t on an item is true when the template is enabled, its class applies to the item (see the table of shape classes), the item is valid, the item's count is at or above the threshold, and, for entries, the DQ width is at or above the minimum width. A bin is valid while its count is not zero, and the width is not tested on bins.
+The condition of template t on an item is true when the template is enabled, its class applies to the item (see the table of shape classes), the item is valid, the item's count is at or above the threshold, and, for entries, the DQ width is at or above the minimum width. A bin is valid while its count is not zero, and the width is not tested on bins. A block template with a threshold of 0 therefore fires on a bin's first fail, exactly as one with a threshold of 1 does, and never on an empty bin.
 
 After each record, the tile tests every enabled template on the items that the record counted or allocated (its row entry, column entry, single-bit entry and bin), against the reported bits as they stood before the record. Template t fires on such an item when all of the following hold.
 

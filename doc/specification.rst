@@ -168,6 +168,8 @@ At the tile level, the tile's one clock port ``clk`` is named ``clk_core`` in fu
 
 Functional clock gates use the kit's integrated clock gate behind the wrapper ``fpc_clk_gate``. They gate the table entries, bins, templates and queue entries, which are idle in most cycles. Their test enable is the internal shift enable.
 
+The registers of one table entry lie along the whole height of the tile, because each bit is placed beside the same bit of the other entries. After placement, each clock gate therefore gets a copy for every cluster of up to 16 of its registers within 30 um (half-perimeter), placed at the cluster and sized for its load. The tile's 305 gates become about 1,470. The tree is built on the root clock alone, so that each copy drives its registers directly, and the free registers of each leaf are then delayed by one buffer to the gated registers' mean arrival. The scan chains keep the flops of one gated net, and the free flops of each 10 um square, together, so that a chain rarely changes clock branch and its links need few hold buffers.
+
 Test
 ----
 
@@ -234,7 +236,9 @@ The channels between the tiles of a column are 8 um, within the limit of 10 um. 
 Tile
 ~~~~
 
-Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The first estimate of the core was the scan netlist's cell area times 1.13, divided by 0.57, at an aspect of about 1:1.6. The first clock-tree run took the tile from 53.8% to 57.2% before any repair, so the outline now allows 1.19 for growth.
+Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The core is the scan netlist's cell area times 1.18, divided by 0.57, at an aspect of about 1:1.6. The growth of 1.18 was measured on the tile with its clock gate copies: port buffers and repair before the tree add 7%, the gate copies 5%, the tree 3% and hold repair 2%. The routed tile must use 56% to 57% of its core.
+
+The placement density is 0.55, just above the utilization at placement, so that the cells spread over the whole core. At 0.62 the placer left the lower left of the bus strip empty, far from the spine-side pins, while the rest of the core ran above 57%.
 
 Inside the tile the data flows away from the spine side and back. The ingress and the result queue sit next to the spine-side pins. Each table's comparators and counters sit beside its entries, so that only the registered record, the hit and partner lines and the write data cross the tile from the spine side (about 250 nets rather than the 1,900 stored address bits). The template unit, sweep and configuration registers lie toward the outer edge.
 
@@ -281,6 +285,8 @@ Timing budgets
 --------------
 
 Every constraint is checked at SS, 0.63 V, 100 C for setup, and at SS and FF for hold, with 5% OCV, in every mode.
+
+The tile is closed with margins for the top, where it is timed flat. Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile alone, so the tile's hold slack at FF must be at least 6 ps in every mode. Setup slack at SS must be at least 10 ps, which is the same 6 ps plus an estimated 4 ps for the difference between the tile's ideal clock driver and the row tap that drives it at the top. The flow repairs with 15 ps of setup margin and 10 ps of hold margin, since its parasitic estimates differ from sign-off's by a few ps.
 
 .. list-table::
    :header-rows: 1

@@ -116,3 +116,23 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      - 0 (router and sign-off)
      - 2,640
+   * - `tile-clock <tile-clock.rst>`_
+     - tile
+     - 4a6a2a7
+     - clock gates split, routed, ECO, signed off in every mode (SIGNOFF PASS)
+     - +14.1
+     - 0.0
+     - +4.6
+     - 0
+     - 0 (router and sign-off)
+     - 7,773
+   * - `top-closure <top-closure.rst>`_
+     - top
+     - 4a6a2a7
+     - routed on the tile of ``tile-clock``, ECO, signed off in every mode
+     - +11.3
+     - 0.0
+     - +1.9
+     - 0
+     - 0 (router), see record
+     - 2,613

@@ -135,6 +135,14 @@ foreach bterm [$block getBTerms] {
 source flow/eco_route.tcl
 eco_begin
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Repair hold on the routed parasitics with the tile's margin
+# The tile signed off with +4.6 ps of hold at FF on a bus input into its bus register,
+# against the 6 ps that flat timing takes from a tile's hold, although the repair before
+# routing held 10 ps on estimated parasitics. Repeaters of the slew repair have no
+# parasitics of their own here, which only lengthens their nets' delay once routed.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_REPAIR_MARGIN) -verbose
+report_state "after hold repair"
 report_check_types -max_capacitance -max_slew -violators
 eco_finish $::env(REPORT_DIR)/5_2_eco_drc.rpt
 write_db $::env(STAGE_OUTPUT)

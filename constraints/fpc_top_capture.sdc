@@ -20,7 +20,7 @@ set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_i
 set_multicycle_path 1 -hold -from [get_cells {u_test_clock_ctrl.shift_enable*}]
 
 source constraints/fpc_top_common.sdc
-set outside [at_mean_arrival scan_clk]
+set outside [budget_reference scan_clk]
 
 # Fail stream
 set stream_inputs [get_ports {s_fail_tdata[*] s_fail_tuser[*] s_fail_tvalid}]

@@ -12,3 +12,23 @@ set_timing_derate -late 1.05 -net_delay
 
 # Count port delays from the mean register clock arrival
 source /opt/signoff/sdc.tcl
+
+# The words that place a port delay on a clock: the clock and the register nearest the
+# mean arrival of the top's own registers, as at_mean_arrival finds them with the tiles
+# as macros. Flat timing, where every tile register is a register of the top, names the
+# same reference registers in ::budget_reference, found by a session of the top alone,
+# so that it counts the top's ports from the same point as sign-off.
+proc budget_reference {clock} {
+  if {[array exists ::budget_reference]} {
+    if {![info exists ::budget_reference($clock)]} {
+      error "budget_reference: no reference register given for $clock"
+    }
+    set pin $::budget_reference($clock)
+    set words [expr {$pin eq "" ? [list -clock $clock] : [list -clock $clock -reference_pin [get_pins $pin]]}]
+  } else {
+    set words [at_mean_arrival $clock]
+  }
+  set index [lsearch -exact $words -reference_pin]
+  set ::budget_reference_used($clock) [expr {$index < 0 ? "" : [get_full_name [lindex $words [expr {$index + 1}]]]}]
+  return $words
+}

@@ -18,7 +18,7 @@ set_multicycle_path 2 -setup -from [get_cells {u_test_clock_ctrl.shift_enable*}]
 set_multicycle_path 2 -hold -from [get_cells {u_test_clock_ctrl.shift_enable*}]
 
 source constraints/fpc_top_common.sdc
-set outside [at_mean_arrival clk_core]
+set outside [budget_reference clk_core]
 
 # Fail stream
 set stream_inputs [get_ports {s_fail_tdata[*] s_fail_tuser[*] s_fail_tvalid}]

@@ -28,9 +28,9 @@ set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_i
 set_multicycle_path 1 -hold -from [get_cells {u_test_clock_ctrl.shift_enable*}]
 
 source constraints/fpc_top_common.sdc
-set slot [at_mean_arrival scan_clk]
-set row0 [at_mean_arrival shift_ph0]
-set row3 [at_mean_arrival shift_ph3]
+set slot [budget_reference scan_clk]
+set row0 [budget_reference shift_ph0]
+set row3 [budget_reference shift_ph3]
 
 # Fail stream, on the top's registers
 set stream_inputs [get_ports {s_fail_tdata[*] s_fail_tuser[*] s_fail_tvalid}]
@@ -78,7 +78,7 @@ for {set row 0} {$row < 4} {incr row} {
       lappend chain_outputs "scan_out\[$chain\]"
     }
   }
-  set phase [at_mean_arrival shift_ph$row]
+  set phase [budget_reference shift_ph$row]
   set_input_delay {*}$phase -max 5500 [get_ports $chain_inputs]
   set_input_delay {*}$phase -min 4500 [get_ports $chain_inputs]
   set_output_delay {*}$phase -max 1000 [get_ports $chain_outputs]

@@ -226,28 +226,38 @@ $(TOP_DIR)/5_route.odb: $(TOP_HASH)/5_route.sha | $(TOP_DIR)/reports
 	  $(OPENROAD) -exit -no_init flow/detail_route.tcl)
 	@grep "DRT-0199\|violations\|ANT-0002" $(TOP_LOGS)/5_route.log | tail -4
 
-# Timing ECO: extraction in a session of its own, then hold buffers and threshold swaps, routed again
+# Timing ECO: extraction in a session of its own, then slew repair, hold buffers and threshold swaps, routed again
+# A second round, on the extraction of the first, repairs slew and load alone.
 TOP_ECO_HOLD_MARGIN := 6
 TOP_ECO_SETUP_MARGIN := 6
 TOP_ECO_SLEW_MARGIN := 10
-$(eval $(call top_hash,5_2_extract,$(TOP_DIR)/5_route.odb flow/top_load.tcl flow/load_built.tcl flow/extract.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
-$(TOP_DIR)/5_route.spef: $(TOP_HASH)/5_2_extract.sha
-	@echo "top: extraction for the ECO"
-	@$(call top_run,5_2_extract,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_route.odb SPEF_OUTPUT=$@ \
+TOP_ECO_CAP_MARGIN := 10
+TOP_ECO_SETTINGS := TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_ECO_CAP_MARGIN TOP_SIGNAL_LAYERS
+TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
+
+# $(1) round's stage, $(2) its input stage, $(3) 1 to repair timing too
+define top_eco_round
+$$(eval $$(call top_hash,$(1)_extract,$(TOP_DIR)/$(2).odb flow/top_load.tcl flow/load_built.tcl flow/extract.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
+$(TOP_DIR)/$(2).spef: $(TOP_HASH)/$(1)_extract.sha
+	@echo "top: extraction of $(2)"
+	@$$(call top_run,$(1)_extract,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/$(2).odb SPEF_OUTPUT=$$@ \
 	  $(OPENROAD) -exit -no_init flow/extract.tcl)
 
-$(eval $(call top_hash,5_2_eco,$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top_load.tcl flow/load_built.tcl flow/top_eco.tcl flow/eco_route.tcl $(TOP_SDC) $(TOP_TILE_LIBS),TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_SIGNAL_LAYERS))
-$(TOP_DIR)/5_2_eco.odb: $(TOP_HASH)/5_2_eco.sha | $(TOP_DIR)/reports
-	@echo "top: timing ECO"
-	@$(call top_run,5_2_eco,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_route.odb STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/5_route.spef \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) FILL_CELLS="$(FILL_CELLS)" \
-	  $(OPENROAD) -exit -no_init flow/top_eco.tcl)
-	@grep "^eco" $(TOP_LOGS)/5_2_eco.log
+$$(eval $$(call top_hash,$(1),$(TOP_DIR)/$(2).odb $(TOP_DIR)/$(2).spef flow/top_load.tcl flow/load_built.tcl flow/top_eco.tcl flow/eco_route.tcl $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_ECO_SETTINGS)))
+$(TOP_DIR)/$(1).odb: $(TOP_HASH)/$(1).sha | $(TOP_DIR)/reports
+	@echo "top: ECO round $(1)"
+	@$$(call top_run,$(1),$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/$(2).odb STAGE_OUTPUT=$$@ ECO_SPEF=$(TOP_DIR)/$(2).spef \
+	  ECO_NAME=$(1) ECO_TIMING=$(3) $(TOP_ECO_ENV) $(OPENROAD) -exit -no_init flow/top_eco.tcl)
+	@grep "^eco" $(TOP_LOGS)/$(1).log
+endef
+$(eval $(call top_eco_round,5_2_eco,5_route,1))
+$(eval $(call top_eco_round,5_3_eco,5_2_eco,0))
 
-$(eval $(call top_hash,6_final,$(TOP_DIR)/5_2_eco.odb flow/top_load.tcl flow/load_built.tcl flow/final.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
+$(eval $(call top_hash,6_final,$(TOP_DIR)/5_3_eco.odb flow/top_load.tcl flow/load_built.tcl flow/final.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
 $(TOP_DIR)/6_final.odb: $(TOP_HASH)/6_final.sha | $(TOP_DIR)/reports
 	@echo "top: final"
-	@$(call top_run,6_final,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_2_eco.odb STAGE_OUTPUT=$@ \
+	@$(call top_run,6_final,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/5_3_eco.odb STAGE_OUTPUT=$@ \
 	  $(OPENROAD) -exit -no_init flow/final.tcl)
 	@grep "^final" $(TOP_LOGS)/6_final.log
 
@@ -285,7 +295,7 @@ top-sources: $(TOP_DIR)/bump_sources.toml
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_2_eco.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -22,11 +22,14 @@ proc port_registers {} {
   return [lsearch -all -inline -not [dict keys $registers] u_test_clock_ctrl.*]
 }
 
-# Register clock arrivals at SS in ps, mean of early and late, and their mean
+# Register clock arrivals in ps at one corner, SS unless a session names another, mean of early and late
+if {![info exists ::clock_report_corner]} {
+  set ::clock_report_corner SS
+}
 proc arrivals {} {
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    dict set times [get_full_name [$pin instance]] [expr {[dict get $corners SS] * 1e12}]
+    dict set times [get_full_name [$pin instance]] [expr {[dict get $corners $::clock_report_corner] * 1e12}]
     set ::clock_pin([get_full_name [$pin instance]]) $pin
   }
   return $times
@@ -64,6 +67,6 @@ proc report_clock_slew {label} {
       incr over
     }
   }
-  puts [format "cts clock slew %s: %d register clock pins, worst %.1f ps at %s, %d over 60 ps at SS" \
-    $label [llength $pins] $worst $worst_pin $over]
+  puts [format "cts clock slew %s: %d register clock pins, worst %.1f ps at %s, %d over 60 ps at %s" \
+    $label [llength $pins] $worst $worst_pin $over $::clock_report_corner]
 }

@@ -1,4 +1,4 @@
-# Top timing ECO
+# Top timing ECO: one round on the routed database and its extraction
 source flow/load_built.tcl
 
 proc in_ps {seconds} {
@@ -14,17 +14,43 @@ proc report_state {label} {
 read_spef $::env(ECO_SPEF)
 report_state "routed"
 
-# Repair hold on the routed parasitics, then setup by threshold swaps only
-# The routed clock tree differs from the global route's estimate by up to 30 ps,
-# which the repair before routing cannot see.
+# Cells and masters before the round, to tell whether it changed anything
+proc masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+set before [masters]
+
 source flow/eco_route.tcl
 eco_begin
 
-# Repair slew first, on the routed parasitics with margin
+# Repair slew and load first, on the routed parasitics with margin
 # Global routing's parasitics read the long single-load spine nets up to 20% low.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+# A repeater inserted here has no parasitics of its own until its net is routed,
+# so it is sized as if it drove no wire: the first round of the final top left
+# 17 such repeaters at up to 0.47 ns. A second round, on the extraction of the
+# first, resizes them on their routed wires and runs no timing repair.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Repair hold on the routed parasitics, then setup by threshold swaps only
+# The routed clock tree differs from the global route's estimate by up to 30 ps,
+# which the repair before routing cannot see.
+if {$::env(ECO_TIMING)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+}
 report_state "repaired"
-eco_finish $::env(REPORT_DIR)/5_2_eco_drc.rpt
+
+# Route the changes, or keep the database as it is when the round changed nothing
+set after [masters]
+if {$after eq $before} {
+  puts "eco: no cell added or resized, nothing routed again"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+} else {
+  eco_finish $::env(REPORT_DIR)/$::env(ECO_NAME)_drc.rpt
+}
 write_db $::env(STAGE_OUTPUT)

@@ -9,7 +9,9 @@ usage: scripts/flat_timing.sh [--top-dir DIR] [--block-dir DIR] [--out DIR] [--m
                               [--no-spef] [--ideal-clocks]
 
 Each level's DIR holds layout/final.v and parasitics/CORNER.spef, as sign-off writes them.
-LIB_SS and LIB_FF name the Liberty files of each corner (make flat-timing sets them).
+LIB_SS and LIB_FF name the Liberty files of each corner, and BLOCK_LIB_SS and BLOCK_LIB_FF the block's
+timing views, from which a session of the top alone finds the registers that its port budgets count from
+(make flat-timing sets them all).
 --no-spef and --ideal-clocks are for trials on placed netlists and never give a sign-off result.
 EOF
 }
@@ -78,6 +80,8 @@ for corner in $corners; do
   for lib in $libs; do
     need "$lib" "$corner library"
   done
+  block_lib_name=BLOCK_LIB_$corner
+  [[ $propagated -eq 0 ]] || need "${!block_lib_name:-}" "$corner timing view of the block, for the budget references"
   if [[ $spef -eq 1 ]]; then
     need "$top_dir/parasitics/$corner.spef" "top parasitics"
     need "$block_dir/parasitics/$corner.spef" "block parasitics"
@@ -110,7 +114,26 @@ session() {
   [[ $mode == "$skew_mode" && $corner == "$skew_corner" ]] && skew=$skew_clock
   local false_from_name=false_from_$mode
   local false_from=${!false_from_name:-}
-  local start=$SECONDS
+  local start=$SECONDS reference="" block_lib
+  case $corner in
+    SS) block_lib=${BLOCK_LIB_SS:-} ;;
+    FF) block_lib=${BLOCK_LIB_FF:-} ;;
+  esac
+  # The top's budget reference registers, from a session of the top alone
+  if [[ $propagated -eq 1 ]]; then
+    env REFERENCE_MODE="$mode" REFERENCE_CORNER="$corner" REFERENCE_LIBS="$libs $block_lib" REFERENCE_TOP="$top" \
+      REFERENCE_NETLIST="$top_dir/layout/final.v" REFERENCE_SPEF="$([[ $spef -eq 1 ]] && echo "$top_dir/parasitics/$corner.spef")" \
+      REFERENCE_SDC="constraints/${top}_$mode.sdc" \
+      "$sta" -no_init -no_splash -threads 1 -exit scripts/budget_reference.tcl > "$out/${mode}_${corner}_reference.log" 2>&1
+    reference=$(awk -v tag="$mode $corner:" '$1 == "budget_reference" && $2 " " $3 == tag { printf "%s%s=%s", sep, $4, $5; sep = " " }' \
+      "$out/${mode}_${corner}_reference.log")
+    if [[ -z $reference ]]; then
+      echo 1 > "$out/${mode}_$corner.status"
+      echo "flat: $mode $corner: FAIL no budget reference, see $out/${mode}_${corner}_reference.log"
+      return
+    fi
+    echo "flat: $mode $corner budget references $reference"
+  fi
   (
     ulimit -v $((memory_gb * 1024 * 1024))
     env FLAT_MODE="$mode" FLAT_CORNER="$corner" FLAT_CHECKS="$checks" FLAT_LIBS="$libs" \
@@ -119,7 +142,7 @@ session() {
       FLAT_TOP_SPEF="$([[ $spef -eq 1 ]] && echo "$top_dir/parasitics/$corner.spef")" \
       FLAT_BLOCK_SPEF="$([[ $spef -eq 1 ]] && echo "$block_dir/parasitics/$corner.spef")" \
       FLAT_SDC="constraints/${top}_$mode.sdc" FLAT_PROPAGATED=$propagated FLAT_SKEW_CLOCK="$skew" \
-      FLAT_FALSE_FROM="$false_from" FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_THREADS=$threads FLAT_OUT="$out" \
+      FLAT_REFERENCE="$reference" FLAT_FALSE_FROM="$false_from" FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_THREADS=$threads FLAT_OUT="$out" \
       "$sta" -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
   ) > "$out/${mode}_$corner.log" 2>&1
   local status=$?

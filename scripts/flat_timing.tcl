@@ -109,6 +109,20 @@ if {$parasitics} {
 # because its tags for each register make that timing update several times slower, and the
 # arrivals it measures are the same without it.
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
+# The top's port budgets count from the registers that a session of the top alone chose,
+# given as CLOCK=PIN words, with PIN "-" where that clock reaches none of the top's registers
+foreach word $::env(FLAT_REFERENCE) {
+  if {![regexp {^([^=]+)=(.+)$} $word -> clock pin]} {
+    give_up "unreadable budget reference $word"
+  }
+  set ::budget_reference($clock) [expr {$pin eq "-" ? "" : $pin}]
+}
+if {$::clock_tree_built && ![array exists ::budget_reference]} {
+  give_up "no budget reference registers given"
+}
+if {[array exists ::budget_reference]} {
+  step "budget references: [join [lmap clock [lsort [array names ::budget_reference]] {string cat $clock = $::budget_reference($clock)}] {, }]"
+}
 sta::set_crpr_enabled 0
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   puts $::errorInfo

@@ -1,0 +1,32 @@
+# The top's budget reference registers for one mode and corner, found as sign-off finds them
+# The top alone, its tiles read as their timing views, so that the mean arrival counts the
+# top's own registers only. Flat timing then counts the top's port budgets from the same
+# registers, since in its flat netlist every tile register is a register of the top.
+set mode $::env(REFERENCE_MODE)
+set corner $::env(REFERENCE_CORNER)
+proc give_up {message} {
+  puts "budget_reference $::mode $::corner: FAIL $message"
+  exit 2
+}
+foreach lib $::env(REFERENCE_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(REFERENCE_NETLIST)
+if {[catch {link_design $::env(REFERENCE_TOP)} message]} {
+  give_up "link_design: $message"
+}
+if {$::env(REFERENCE_SPEF) ne "" && [catch {read_spef $::env(REFERENCE_SPEF)} message]} {
+  give_up "read_spef: $message"
+}
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(REFERENCE_SDC)} message]} {
+  puts $::errorInfo
+  give_up "read_sdc $::env(REFERENCE_SDC): $message"
+}
+if {![array exists ::budget_reference_used]} {
+  give_up "$::env(REFERENCE_SDC) asked for no budget reference"
+}
+foreach clock [lsort [array names ::budget_reference_used]] {
+  set pin $::budget_reference_used($clock)
+  puts "budget_reference $mode $corner: $clock [expr {$pin eq {} ? {-} : $pin}]"
+}

@@ -228,7 +228,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_HASH)/5_route.sha | $(TOP_DIR)/reports
 
 # Timing ECO: extraction in a session of its own, then slew repair, hold buffers and threshold swaps, routed again
 # A second round, on the extraction of the first, repairs slew and load alone.
-TOP_ECO_HOLD_MARGIN := 6
+# The hold margin covers the 4 to 6 ps by which flat timing reads hold into a tile worse than
+# its view, and the 5 ps by which sign-off read the final top's hold below this stage's figure.
+TOP_ECO_HOLD_MARGIN := 12
 TOP_ECO_SETUP_MARGIN := 6
 TOP_ECO_SLEW_MARGIN := 10
 TOP_ECO_CAP_MARGIN := 10

@@ -78,9 +78,29 @@ report_clock_slew "after the tree"
 # 163 ps of slew at TT, and their registers arrived up to 86 ps ahead of the rest. Registers on
 # such a net are cut into groups along the spine, each within a small span, and each group gets
 # a leaf buffer at its center.
+#
+# A net whose registers lie far from their driver gets a leaf buffer at them too. The tree's
+# long-wire repair left one register of the result merge 102 um above the BUFx12 that drove it
+# alone, at 81.8 ps of slew at SS on placement parasitics, on a net that passed the span rule.
+# A leaf buffer placed midway on such a run left its registers 80 um away at 81.4 ps, so the
+# leaf goes to the registers and the long wire stays on the stronger driver's side.
 set leaf_cell [lindex $::env(CTS_BUFS) 1]
 set leaf_span 30
 set leaf_size 12
+set leaf_reach 40
+
+# Manhattan distance in um from a net's driver to a point, 0 for a net driven by a port
+proc driver_distance {net point} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set box [[$driver getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $point x y
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+}
+
 set nets 0
 set leaves 0
 foreach net [$block getNets] {
@@ -99,7 +119,8 @@ foreach net [$block getNets] {
     }
   }
   set trunk [expr {$others > [llength $loads]}]
-  if {!$trunk && [span $loads] <= $leaf_span} {
+  set far [expr {[driver_distance $net [center $loads]] > $leaf_reach}]
+  if {!$trunk && !$far && [span $loads] <= $leaf_span} {
     continue
   }
   set loads [lsort -command {apply {{a b} {
@@ -118,7 +139,8 @@ foreach net [$block getNets] {
   set name [$net getName]
   foreach group $groups {
     set pins [lmap iterm $group {get_pins [$iterm getName]}]
-    insert_buffer -buffer_cell $leaf_cell -net [get_nets $name] -load_pins $pins -location [center $group] \
+    set place [center $group]
+    insert_buffer -buffer_cell $leaf_cell -net [get_nets $name] -load_pins $pins -location $place \
       -buffer_name clkleaf_ -net_name clkleaf_net_
     incr leaves
   }

@@ -7,27 +7,31 @@ source scripts/steps.sh
 
 mkdir -p build/logs
 
-# Build the tile, its views and the top, each make at the top level of the shell
+# Build the tile and its views; then sign off the tile and check it while the top is built
+# A level's steps run in the order that their inputs allow: the top's sign-off reads the
+# tile's report for its levels check, and flat timing reads both sign-off runs' netlists
+# and parasitics. Each flow stage runs at its pinned thread count.
 step tile-gds make tile-gds
 step tile-views make tile-views
+step_background signoff-tile signoff_step build/logs/signoff_tile.log run signoff/fpc_tile.toml
+step_background signoff-tile-shift signoff_step build/logs/signoff_tile_shift.log run signoff/fpc_tile_shift.toml \
+  --only power,ir --out build/signoff/fpc_tile_shift
+step_background tile-check make tile-check-final
+step_background tile-clock make tile-clock-report
 step top-gds make top-gds top-sources top-views
 step bumps cmp build/fpc_top/bump_sources.toml signoff/fpc_top_bumps.toml
+step_background top-check make top-check-final
+step_background top-clock make top-clock-report
+wait_steps
 
-# Sign off the tile, then the top, with the shift workload of each
-step signoff-tile signoff_step build/logs/signoff_tile.log run signoff/fpc_tile.toml
-step signoff-tile-shift signoff_step build/logs/signoff_tile_shift.log run signoff/fpc_tile_shift.toml \
-  --only power,ir --out build/signoff/fpc_tile_shift
-step signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
-step signoff-top-shift signoff_step build/logs/signoff_top_shift.log run signoff/fpc_top_shift.toml \
+# Sign off the top, with its shift workload beside it, then the checks across both levels
+step_background signoff-top-shift signoff_step build/logs/signoff_top_shift.log run signoff/fpc_top_shift.toml \
   --only power,ir --out build/signoff/fpc_top_shift
-
-# The project's own checks on the final layouts
-step tile-check make tile-check-final
-step tile-clock make tile-clock-report
-step top-check make top-check-final
+step signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
+step_background scan-sim make scan-sim
+step_background fourstate bash scripts/fourstate.sh
 step flat-timing make flat-timing
-step scan-sim make scan-sim
-step fourstate bash scripts/fourstate.sh
+wait_steps
 
 # Hand-off views, and their constraints read back against sign-off's slack
 step handoff make handoff

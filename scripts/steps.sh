@@ -28,6 +28,35 @@ step() {
   count_step "$name" "$status" "$start"
 }
 
+# Run a step in the background, with its output in build/logs/step_NAME.out; wait_steps counts it
+background_names=()
+background_pids=()
+background_starts=()
+step_background() {
+  local name=$1
+  shift
+  echo "=== ${name}: started in the background: $*"
+  mkdir -p build/logs
+  "$@" > "build/logs/step_${name}.out" 2>&1 &
+  background_names+=("$name")
+  background_pids+=($!)
+  background_starts+=($SECONDS)
+}
+
+# Wait for every background step, show the end of its output and count it
+wait_steps() {
+  local index status
+  for index in "${!background_pids[@]}"; do
+    status=0
+    wait "${background_pids[$index]}" || status=$?
+    tail -5 "build/logs/step_${background_names[$index]}.out"
+    count_step "${background_names[$index]}" "$status" "${background_starts[$index]}"
+  done
+  background_names=()
+  background_pids=()
+  background_starts=()
+}
+
 # Run signoff and keep its log. signoff exits 0 on OPEN and PARTIAL too, so the
 # step passes only on a verdict line named in SIGNOFF_VERDICTS.
 SIGNOFF_VERDICTS=${SIGNOFF_VERDICTS:-PASS}

@@ -111,7 +111,11 @@ if {$parasitics} {
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
 # The top's port budgets count from the registers that a session of the top alone chose,
 # given as CLOCK=PIN words, with PIN "-" where that clock reaches none of the top's registers
-foreach word $::env(FLAT_REFERENCE) {
+# Words are split at spaces, not read as a Tcl list, so that escaped brackets in names stay
+foreach word [split [string trim $::env(FLAT_REFERENCE)] " "] {
+  if {$word eq ""} {
+    continue
+  }
   if {![regexp {^([^=]+)=(.+)$} $word -> clock pin]} {
     give_up "unreadable budget reference $word"
   }

@@ -24,7 +24,15 @@ proc budget_reference {clock} {
       error "budget_reference: no reference register given for $clock"
     }
     set pin $::budget_reference($clock)
-    set words [expr {$pin eq "" ? [list -clock $clock] : [list -clock $clock -reference_pin [get_pins $pin]]}]
+    if {$pin eq ""} {
+      set words [list -clock $clock]
+    } else {
+      set found [get_pins -quiet $pin]
+      if {[llength $found] != 1} {
+        error "budget_reference: $pin names [llength $found] pins, not one"
+      }
+      set words [list -clock $clock -reference_pin $found]
+    }
   } else {
     set words [at_mean_arrival $clock]
   }

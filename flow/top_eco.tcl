@@ -27,20 +27,31 @@ set before [masters]
 source flow/eco_route.tcl
 eco_begin
 
-# Repair slew and load first, on the routed parasitics with margin
-# Global routing's parasitics read the long single-load spine nets up to 20% low.
-# A repeater inserted here has no parasitics of its own until its net is routed,
-# so it is sized as if it drove no wire: the first round of the final top left
-# 17 such repeaters at up to 0.47 ns. A second round, on the extraction of the
-# first, resizes them on their routed wires and runs no timing repair.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-
 # Repair hold on the routed parasitics, then setup by threshold swaps only
 # The routed clock tree differs from the global route's estimate by up to 30 ps,
 # which the repair before routing cannot see.
 if {$::env(ECO_TIMING)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+}
+
+# Repair slew and load with the delay cells barred, and on wires that the repair can see
+# The delay cells are free for hold repair, and repair_design took them as repeaters too:
+# a development top's second round left HB1xp67 cells driving 85 um runs at 0.36 ns.
+# The repair sizes a new repeater on the parasitics that the session estimates, and with
+# only the routed SPEF read it has none (EST-0027), so the first round of the final top
+# sized 17 repeaters for no wire at all, and they read up to 0.47 ns routed. The first
+# round therefore repairs on placement estimates with a wider margin, for the long spine
+# nets that estimates read up to 20% low; the second finds what is left on the first
+# round's extraction.
+set_dont_use [get_lib_cells HB*_ASAP7_75t_*]
+if {$::env(ECO_SLEW_ESTIMATE)} {
+  estimate_parasitics -placement
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+if {$::env(ECO_SLEW_ESTIMATE)} {
+  read_spef $::env(ECO_SPEF)
 }
 report_state "repaired"
 

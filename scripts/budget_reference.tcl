@@ -27,6 +27,7 @@ if {![array exists ::budget_reference_used]} {
   give_up "$::env(REFERENCE_SDC) asked for no budget reference"
 }
 foreach clock [lsort [array names ::budget_reference_used]] {
-  set pin $::budget_reference_used($clock)
+  # Escape the brackets of bus and array names, so that get_pins takes them literally
+  set pin [regsub -all {([][])} $::budget_reference_used($clock) {\\\1}]
   puts "budget_reference $mode $corner: $clock [expr {$pin eq {} ? {-} : $pin}]"
 }

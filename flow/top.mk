@@ -227,19 +227,18 @@ $(TOP_DIR)/5_route.odb: $(TOP_HASH)/5_route.sha | $(TOP_DIR)/reports
 	@grep "DRT-0199\|violations\|ANT-0002" $(TOP_LOGS)/5_route.log | tail -4
 
 # Timing ECO: extraction in a session of its own, then slew repair, hold buffers and threshold swaps, routed again
-# A second round, on the extraction of the first, repairs slew and load alone.
+# A second round, on the extraction of the first, steps up the drivers of over-limit nets alone.
 # The hold margin covers the 4 to 6 ps by which flat timing reads hold into a tile worse than
 # its view, and the 5 ps by which sign-off read the final top's hold below this stage's figure.
 TOP_ECO_HOLD_MARGIN := 12
 TOP_ECO_SETUP_MARGIN := 6
 TOP_ECO_SLEW_MARGIN := 10
-TOP_ECO_ESTIMATE_SLEW_MARGIN := 25
 TOP_ECO_CAP_MARGIN := 10
-TOP_ECO_SETTINGS := TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_ECO_ESTIMATE_SLEW_MARGIN TOP_ECO_CAP_MARGIN TOP_SIGNAL_LAYERS
-TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+TOP_ECO_SETTINGS := TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_ECO_CAP_MARGIN TOP_SIGNAL_LAYERS
+TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
 
-# $(1) round's stage, $(2) its input stage, $(3) 1 to repair timing and slew on estimates, 0 for slew on the extraction
+# $(1) round's stage, $(2) its input stage, $(3) 1 to repair timing and slew, 0 to step up the drivers of over-limit nets alone
 define top_eco_round
 $$(eval $$(call top_hash,$(1)_extract,$(TOP_DIR)/$(2).odb flow/top_load.tcl flow/load_built.tcl flow/extract.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
 $(TOP_DIR)/$(2).spef: $(TOP_HASH)/$(1)_extract.sha
@@ -247,12 +246,11 @@ $(TOP_DIR)/$(2).spef: $(TOP_HASH)/$(1)_extract.sha
 	@$$(call top_run,$(1)_extract,$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/$(2).odb SPEF_OUTPUT=$$@ \
 	  $(OPENROAD) -exit -no_init flow/extract.tcl)
 
-$$(eval $$(call top_hash,$(1),$(TOP_DIR)/$(2).odb $(TOP_DIR)/$(2).spef flow/top_load.tcl flow/load_built.tcl flow/top_eco.tcl flow/eco_route.tcl $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_ECO_SETTINGS)))
+$$(eval $$(call top_hash,$(1),$(TOP_DIR)/$(2).odb $(TOP_DIR)/$(2).spef flow/top_load.tcl flow/load_built.tcl flow/top_eco.tcl flow/eco_route.tcl flow/upsize_slew.tcl $(TOP_SDC) $(TOP_TILE_LIBS),$(TOP_ECO_SETTINGS)))
 $(TOP_DIR)/$(1).odb: $(TOP_HASH)/$(1).sha | $(TOP_DIR)/reports
 	@echo "top: ECO round $(1)"
 	@$$(call top_run,$(1),$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/$(2).odb STAGE_OUTPUT=$$@ ECO_SPEF=$(TOP_DIR)/$(2).spef \
-	  ECO_NAME=$(1) ECO_TIMING=$(3) ECO_SLEW_ESTIMATE=$(3) \
-	  ECO_SLEW_MARGIN=$(if $(filter 1,$(3)),$(TOP_ECO_ESTIMATE_SLEW_MARGIN),$(TOP_ECO_SLEW_MARGIN)) $(TOP_ECO_ENV) $(OPENROAD) -exit -no_init flow/top_eco.tcl)
+	  ECO_NAME=$(1) ECO_TIMING=$(3) $(TOP_ECO_ENV) $(OPENROAD) -exit -no_init flow/top_eco.tcl)
 	@grep "^eco" $(TOP_LOGS)/$(1).log
 endef
 $(eval $(call top_eco_round,5_2_eco,5_route,1))

@@ -35,23 +35,20 @@ if {$::env(ECO_TIMING)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 }
 
-# Repair slew and load with the delay cells barred, and on wires that the repair can see
-# The delay cells are free for hold repair, and repair_design took them as repeaters too:
-# a development top's second round left HB1xp67 cells driving 85 um runs at 0.36 ns.
-# The repair sizes a new repeater on the parasitics that the session estimates, and with
-# only the routed SPEF read it has none (EST-0027), so the first round of the final top
-# sized 17 repeaters for no wire at all, and they read up to 0.47 ns routed. The first
-# round therefore repairs on placement estimates with a wider margin, for the long spine
-# nets that estimates read up to 20% low; the second finds what is left on the first
-# round's extraction.
-set_dont_use [get_lib_cells HB*_ASAP7_75t_*]
-if {$::env(ECO_SLEW_ESTIMATE)} {
-  estimate_parasitics -placement
-}
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-if {$::env(ECO_SLEW_ESTIMATE)} {
-  read_spef $::env(ECO_SPEF)
+# Repair slew and load on the routed parasitics
+# First each over-limit net's buffer, delay cell or inverter is stepped up on its routed wire.
+# Then repair_design, with the delay cells barred, takes what is left. It had taken the delay
+# cells as repeaters (a development top's second round left HB1xp67 cells on 85 um runs at
+# 0.36 ns), and it sizes a new repeater on no wire at all, since its new net has no parasitics
+# until it is routed (EST-0027): the first final top's 17 ECO repeaters read up to 0.47 ns.
+# Repair on placement estimates found none of the routed misses, even with a 25% margin. The
+# second round, on the extraction of the first, steps up such repeaters on their routed wires.
+source flow/upsize_slew.tcl
+upsize_slew_drivers 320 $::env(ECO_SLEW_MARGIN) 3 $::env(ECO_SPEF) $::env(REPORT_DIR)/$::env(ECO_NAME)_over_limit.rpt
+if {$::env(ECO_TIMING)} {
+  set_dont_use [get_lib_cells HB*_ASAP7_75t_*]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 report_state "repaired"
 

@@ -27,29 +27,28 @@ set before [masters]
 source flow/eco_route.tcl
 eco_begin
 
-# Repair hold on the routed parasitics, then setup by threshold swaps only
-# The routed clock tree differs from the global route's estimate by up to 30 ps,
-# which the repair before routing cannot see.
-if {$::env(ECO_TIMING)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
-}
-
-# Repair slew and load on the routed parasitics
-# First each over-limit net's buffer, delay cell or inverter is stepped up on its routed wire.
-# Then repair_design, with the delay cells barred, takes what is left. It had taken the delay
-# cells as repeaters (a development top's second round left HB1xp67 cells on 85 um runs at
-# 0.36 ns), and it sizes a new repeater on no wire at all, since its new net has no parasitics
+# Repair slew and load on the routed parasitics, then hold, then setup by threshold swaps only
+# repair_design runs first, with the delay cells barred: it had taken them as repeaters (a
+# development top's second round left HB1xp67 cells on 85 um runs at 0.36 ns), and after the
+# hold repair and a new SPEF it stopped on a net that its global routes no longer reached
+# (RSZ-0074). It sizes a new repeater on no wire at all, since its new net has no parasitics
 # until it is routed (EST-0027): the first final top's 17 ECO repeaters read up to 0.47 ns.
-# Repair on placement estimates found none of the routed misses, even with a 25% margin. The
-# second round, on the extraction of the first, steps up such repeaters on their routed wires.
-source flow/upsize_slew.tcl
-upsize_slew_drivers 320 $::env(ECO_SLEW_MARGIN) 3 $::env(ECO_SPEF) $::env(REPORT_DIR)/$::env(ECO_NAME)_over_limit.rpt
+# Repair on placement estimates found none of the routed misses, even with a 25% margin.
+# The routed clock tree differs from the global route's estimate by up to 30 ps, which the
+# hold repair before routing cannot see.
 if {$::env(ECO_TIMING)} {
   set_dont_use [get_lib_cells HB*_ASAP7_75t_*]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 }
+
+# Step up each over-limit net's buffer, delay cell or inverter on its routed wire
+# The second round, on the extraction of the first, does this alone, for the first round's
+# repeaters on their routed wires.
+source flow/upsize_slew.tcl
+upsize_slew_drivers 320 $::env(ECO_SLEW_MARGIN) 6 $::env(ECO_SPEF) $::env(REPORT_DIR)/$::env(ECO_NAME)_over_limit.rpt
 report_state "repaired"
 
 # Route the changes, or keep the database as it is when the round changed nothing

@@ -14,8 +14,8 @@ mkdir -p build/logs
 step tile-gds make tile-gds
 step tile-views make tile-views
 step_background signoff-tile signoff_step build/logs/signoff_tile.log run signoff/fpc_tile.toml
-step_background signoff-tile-shift signoff_step build/logs/signoff_tile_shift.log run signoff/fpc_tile_shift.toml \
-  --only power,ir --out build/signoff/fpc_tile_shift
+step_background signoff-tile-shift signoff_only_step build/logs/signoff_tile_shift.log power,ir run signoff/fpc_tile_shift.toml \
+  --out build/signoff/fpc_tile_shift
 step_background tile-check make tile-check-final
 step_background tile-clock make tile-clock-report
 step top-gds make top-gds top-sources top-views
@@ -25,8 +25,8 @@ step_background top-clock make top-clock-report
 wait_steps
 
 # Sign off the top, with its shift workload beside it, then the checks across both levels
-step_background signoff-top-shift signoff_step build/logs/signoff_top_shift.log run signoff/fpc_top_shift.toml \
-  --only power,ir --out build/signoff/fpc_top_shift
+step_background signoff-top-shift signoff_only_step build/logs/signoff_top_shift.log power,ir run signoff/fpc_top_shift.toml \
+  --out build/signoff/fpc_top_shift
 step signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
 step_background scan-sim make scan-sim
 step_background fourstate bash scripts/fourstate.sh

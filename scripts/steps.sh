@@ -68,6 +68,22 @@ signoff_step() {
   [[ $status -eq 0 ]] && grep -qE "^SIGNOFF (${SIGNOFF_VERDICTS// /|})" "$log"
 }
 
+# Run signoff on some checks alone (--only), which gives SIGNOFF PARTIAL at best: the step
+# passes on a PARTIAL verdict that names no failed check, and on each named check's PASS line
+signoff_only_step() {
+  local log=$1 only=$2
+  shift 2
+  signoff "$@" --only "$only" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [[ $status -eq 0 ]] || return 1
+  grep -qE "^SIGNOFF PARTIAL" "$log" || return 1
+  ! grep -E "^SIGNOFF " "$log" | grep -q "failed:" || return 1
+  local check
+  for check in ${only//,/ }; do
+    grep -qE "^PASS +${check} " "$log" || return 1
+  done
+}
+
 # List the failed steps and give the count as the last line
 finish_steps() {
   local label=$1

@@ -23,6 +23,14 @@ proc budget_reference {clock} {
     if {![info exists ::budget_reference($clock)]} {
       error "budget_reference: no reference register given for $clock"
     }
+    # Propagate the clocks once the tree is built, as at_mean_arrival does when it measures
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      foreach other [all_clocks] {
+        if {![$other is_virtual]} {
+          set_propagated_clock $other
+        }
+      }
+    }
     set pin $::budget_reference($clock)
     if {$pin eq ""} {
       set words [list -clock $clock]

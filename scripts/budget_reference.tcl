@@ -1,6 +1,6 @@
 # The top's budget reference registers for one mode and corner, found as sign-off finds them
-# The top alone, its tiles read as their timing views, so that the mean arrival counts the
-# top's own registers only. Flat timing then counts the top's port budgets from the same
+# The top's layout in OpenROAD, its tiles macros with their timing views, so that the mean
+# arrival counts the top's own registers only, as sign-off counts them. Flat timing then counts the top's port budgets from the same
 # registers, since in its flat netlist every tile register is a register of the top.
 set mode $::env(REFERENCE_MODE)
 set corner $::env(REFERENCE_CORNER)
@@ -11,9 +11,9 @@ proc give_up {message} {
 foreach lib $::env(REFERENCE_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(REFERENCE_NETLIST)
-if {[catch {link_design $::env(REFERENCE_TOP)} message]} {
-  give_up "link_design: $message"
+# The layout database, so that the tiles are macros and stay out of the mean, as at sign-off
+if {[catch {read_db $::env(REFERENCE_DB)} message]} {
+  give_up "read_db: $message"
 }
 if {$::env(REFERENCE_SPEF) ne "" && [catch {read_spef $::env(REFERENCE_SPEF)} message]} {
   give_up "read_spef: $message"

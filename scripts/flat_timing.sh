@@ -33,6 +33,7 @@ threads=${FLAT_THREADS:-2}
 # Cap each session's memory. A session with routed tiles peaks near 15 GB.
 memory_gb=${FLAT_MEMORY_GB:-20}
 sta=${STA:-sta}
+openroad=${OPENROAD:-openroad}
 
 # Cells that a false path starts from, for each mode: unconstrained endpoints in their fan-out are
 # counted apart, and every other unconstrained endpoint fails the run
@@ -68,7 +69,9 @@ need() {
   fi
 }
 command -v "$sta" > /dev/null || { echo "flat: FAIL no $sta on PATH"; missing=$((missing + 1)); }
+command -v "$openroad" > /dev/null || { echo "flat: FAIL no $openroad on PATH"; missing=$((missing + 1)); }
 need "$top_dir/layout/final.v" "top netlist"
+need "$top_dir/layout/final.odb" "top database, for the budget references"
 need "$block_dir/layout/final.v" "block netlist"
 for corner in $corners; do
   case $corner in
@@ -121,10 +124,10 @@ session() {
   esac
   # The top's budget reference registers, from a session of the top alone
   if [[ $propagated -eq 1 ]]; then
-    env REFERENCE_MODE="$mode" REFERENCE_CORNER="$corner" REFERENCE_LIBS="$libs $block_lib" REFERENCE_TOP="$top" \
-      REFERENCE_NETLIST="$top_dir/layout/final.v" REFERENCE_SPEF="$([[ $spef -eq 1 ]] && echo "$top_dir/parasitics/$corner.spef")" \
+    env REFERENCE_MODE="$mode" REFERENCE_CORNER="$corner" REFERENCE_LIBS="$libs $block_lib" \
+      REFERENCE_DB="$top_dir/layout/final.odb" REFERENCE_SPEF="$([[ $spef -eq 1 ]] && echo "$top_dir/parasitics/$corner.spef")" \
       REFERENCE_SDC="constraints/${top}_$mode.sdc" \
-      "$sta" -no_init -no_splash -threads 1 -exit scripts/budget_reference.tcl > "$out/${mode}_${corner}_reference.log" 2>&1
+      "$openroad" -no_init -threads 1 -exit scripts/budget_reference.tcl > "$out/${mode}_${corner}_reference.log" 2>&1
     reference=$(awk -v tag="$mode $corner:" '$1 == "budget_reference" && $2 " " $3 == tag { printf "%s%s=%s", sep, $4, $5; sep = " " }' \
       "$out/${mode}_${corner}_reference.log")
     if [[ -z $reference ]]; then

@@ -22,10 +22,11 @@ proc masters {} {
   }
   return $found
 }
-set before [masters]
 
+# The fillers go first, so that the lists before and after compare the same cells
 source flow/eco_route.tcl
 eco_begin
+set before [masters]
 
 # Repair slew and load on the routed parasitics, then hold, then setup by threshold swaps only
 # repair_design runs first, with the delay cells barred: it had taken them as repeaters (a

@@ -111,3 +111,22 @@ Limits
 ------
 
 The SLVT share counts cells, not area, as the specification states it. The utilization counts taps, as the sign-off command's own utilization figure does, so the two agree. The spine regions of the top only guide global placement, so their allowance lets legalization move a register a few rows. The tap distance allows for the four cells of a tap, which sit side by side from the point that the floorplan gives them.
+
+Other checks of the project
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - budget references of flat timing (``scripts/budget_reference.tcl``)
+     - each register that the top's port budgets count from, found in an OpenROAD session of the top's database with the tiles as macros, names exactly one pin in the flat session
+     - a reference named ``u_nothing/CLK``: the session stops with ``budget_reference: u_nothing/CLK names 0 pins, not one``
+   * - sign-off steps on some checks alone (``signoff_only_step`` in ``scripts/steps.sh``)
+     - a PARTIAL verdict that names no failed check, and a PASS line for each check asked for
+     - a verdict line with ``failed: ir``, and a run whose ``ir`` check did not run; both refused, while a run with both checks passed was taken
+   * - routed clock report of the top (``make top-clock-report``)
+     - port-register arrivals against the mean and clock-pin slew at SS, TT and FF on the flow's extraction; it is a report that judges nothing, since sign-off's clocks check judges the same figures, and a missing SPEF or an empty register list stops it
+     - the global-routed top, which has no SPEF: ``top_clock_report: no parasitics build/fpc_top/5_1_grt.spef``

@@ -160,8 +160,8 @@ The plan was reviewed twice against the requirements alone, by working concrete 
    * - FS-8
      - The top's register tree leaves port registers up to 86 ps from the mean arrival at SS, against 55.5 ps, and some of its trunk buffers drive registers directly, with clock-pin slews up to 163 ps at TT against 60 ps.
      - medium
-     - After the tree, registers on trunk or spread nets go behind leaf buffers in groups within 30 um, and port registers that arrive more than 20 ps early get a delay buffer on their leaf net.
-     - the top's clock reports after the tree and on the routed development build (no port register beyond 55.5 ps at any corner, no clock pin over 60 ps at TT), and sign-off's clocks check of the final top, which still fails on 6 port registers late by up to 60.0 ps at SS and one clock pin at 77.2 ps at TT (open)
+     - After the tree, registers on trunk or spread nets, or more than 40 um from their driver, go behind leaf buffers in groups within 30 um, placed at the registers, and port registers that arrive more than 20 ps early get a delay buffer on their leaf net. The distance rule came after a register of the result merge, 102 um from the buffer that drove it alone, read 77.2 ps at TT.
+     - the top's clock reports after the tree and on the routed top (``make top-clock-report``: port registers from -25.6 to +54.9 ps at SS, clock pins at most 30.0 ps at SS and 21.0 ps at TT), and sign-off's clocks check of the top of run ``rebuild``, which passes
    * - FS-9
      - The top's scan chains pass through the reset synchronizer's first stage, which then feeds a scan input besides the second stage.
      - medium
@@ -182,9 +182,24 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - No slew limit held the tiles' input pins, so a 277 um scan-input net on a BUFx3 reached tile e2 with 0.70 ns of slew at SS and missed setup in flat timing.
      - medium
      - The top's flow holds every pin, tile pins included, to the cells' 320 ps, and repairs slew after global routing with a 20% margin.
-     - flat timing of the final top (setup met in every mode, ``scan_in[48]`` included), and sign-off's electrical check, which fails on repeaters that the top's ECO added (open)
+     - flat timing of the final top (setup met in every mode, ``scan_in[48]`` included), and sign-off's electrical check of the top of run ``rebuild``, which passes (design review FS-14)
    * - FS-13
      - Routed, the top's clock tree differs from its estimate by up to 30 ps between gated branches, so a top that met hold at global route missed it by 20.6 ps at FF on scan hops between ingress lanes.
      - high
-     - An ECO stage on the routed top repairs hold with a 6 ps margin and setup by threshold swaps on the extracted parasitics, and routes the changed nets again.
-     - the top's ECO stage and sign-off of the final top (hold +1.9 ps at FF in func, met in every mode)
+     - An ECO stage on the routed top repairs hold with a 12 ps margin and setup by threshold swaps on the extracted parasitics, and routes the changed nets again. The margin covers the 4 to 6 ps by which flat timing reads hold into a tile worse than the tile's view, and the 5 ps by which sign-off read hold below the stage's own figure.
+     - the top's ECO stage and sign-off of the top of run ``rebuild`` (hold met in every mode at SS, TT and FF)
+   * - FS-14
+     - The top's ECO stage repaired slew with repair_design on the routed parasitics. A repeater that it inserts has no parasitics for its new net until that is routed (EST-0027), so it was sized for no wire, and it took the delay cells that the top frees for hold repair as repeaters: the first final top's 17 ECO repeaters read up to 0.47 ns routed, and a development top's HB1xp67 repeaters 0.36 ns. Repair on placement estimates found none of the routed misses, even with a 25% margin.
+     - high
+     - The ECO stage bars the delay cells from repair_design, then steps up the driver of each net still over the limit less 10%, buffer, delay cell or inverter, on its routed wire. A second round, on the first round's extraction, steps up drivers alone, for the first round's repeaters.
+     - a development top (five HB1xp67 repeaters stepped up to BUFx3, none left over the limit less 10%), and sign-off's electrical check of the top of run ``rebuild``, which passes at SS, TT and FF
+   * - FS-15
+     - Flat timing counted the top's port budgets from the mean arrival of all registers, tiles included, 40 ps before the mean of the top's own registers from which sign-off counts them, and so read hold on the block's bus inputs into tiles w0 and e0 up to 33.5 ps short. The budgets are the integrator's, set at the top.
+     - medium
+     - The top's constraints take each budget's reference register from ``budget_reference``, which gives at_mean_arrival's choice at sign-off. Flat timing first finds those registers in an OpenROAD session of the top's own database, where the tiles are macros as at sign-off, and hands them to its flat session. A name that is not exactly one pin stops the session.
+     - flat timing of run ``rebuild`` in every mode at SS and FF, and the reference session seen to stop on a register name that does not exist
+   * - FS-16
+     - The tile signed off with +4.6 ps of hold at FF on a bus input, against the 6 ps that flat timing takes from a tile's hold (section Timing budgets of the specification), although repair before routing held 10 ps on estimated parasitics.
+     - medium
+     - The tile's ECO stage repairs hold with a 10 ps margin on the routed parasitics (132 buffers).
+     - sign-off of the tile of run ``rebuild``: hold +9.6 ps at FF, +15.5 ps at TT and +21.0 ps at SS

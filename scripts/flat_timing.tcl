@@ -145,10 +145,53 @@ if {![llength $clocks]} {
 }
 step "read $::env(FLAT_SDC), clocks [join $clocks {, }], [expr {$::clock_tree_built ? {propagated} : {IDEAL}}]"
 
+# Wire capacitance of a net, from report_net
+proc wire_cap {net} {
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  # One value, or a minimum and a maximum joined by a dash
+  if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][-+]?[0-9]+)?)(?:-([0-9.]+(?:[eE][-+]?[0-9]+)?))?} $text -> low high]} {
+    give_up "no wire capacitance in the report of [get_full_name $net]"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
 # Read the parasitics again, because a set_load in the SDC drops the annotation of its net
+# The timing is updated first. Without that, the second read of each copy's SPEF added its
+# wires to the first: the wire capacitance inside the tiles doubled, and a tile path with
+# +52 ps alone read -323 ps. The measure of the mean arrival had updated the timing inside
+# the SDC until the budget references were given. Nets of the first copy are compared
+# before and after the read, and any growth stops the session.
 if {$parasitics} {
+  sta::set_crpr_enabled 0
+  sta::worst_slack_cmd max
+  sta::set_crpr_enabled 1
+  set sample {}
+  foreach inst [lrange [get_cells [lindex $instances 0]/*] 0 199] {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        dict set sample [get_full_name $net] [list $net [wire_cap $net]]
+      }
+    }
+  }
   read_parasitics
-  step "read parasitics again after the SDC"
+  set grown 0
+  dict for {name entry} $sample {
+    lassign $entry net before
+    set after [wire_cap $net]
+    if {$after > $before * 1.01 + 1e-3} {
+      incr grown
+      if {$grown <= 3} {
+        puts "flat $mode $corner: wire capacitance of $name rose from $before to $after fF"
+      }
+    }
+  }
+  if {$grown} {
+    give_up "$grown of [dict size $sample] sampled nets gained wire capacitance when the parasitics were read again"
+  }
+  step "read parasitics again after the SDC, [dict size $sample] sampled nets of [lindex $instances 0] unchanged"
 }
 
 # Count the drivers that have no parasitics

@@ -13,11 +13,11 @@ Inside, the eight tiles sit in two columns of four with the spine of top logic b
 Pins
 ----
 
-Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of the top-closure run by edge and layer. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
+Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of the rebuild run by edge and layer. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
 
-.. image:: ../runs/top-closure-pins.png
+.. image:: ../runs/rebuild-pins.png
    :width: 320
-   :alt: Pins of fpc_top by edge and layer, run top-closure
+   :alt: Pins of fpc_top by edge and layer, run rebuild
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ Drive ``clk_core`` at 900 MHz and ``scan_clk`` at 200 MHz. ``scan_clk`` runs onl
 
 Balance your tree to the block's ``clk_core`` pin with the insertion delay below. Skew is the spread of the arrival at the block's registers around that mean.
 
-.. list-table:: ``clk_core`` at the top's 655 port registers, run top-closure, func
+.. list-table:: ``clk_core`` at the top's 655 port registers, run rebuild, func
    :header-rows: 1
 
    * - Corner
@@ -122,17 +122,17 @@ Balance your tree to the block's ``clk_core`` pin with the insertion delay below
      - Latest register (ps)
      - Largest distance from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 671.5
-     - 731.6
-     - 60.0
+     - 678.8
+     - 733.7
+     - 54.9
    * - TT
-     - 519.4
-     - 568.4
-     - 49.0
+     - 525.2
+     - 568.5
+     - 43.3
    * - FF
-     - 433.3
-     - 475.8
-     - 42.5
+     - 437.6
+     - 474.3
+     - 36.7
 
 The port budgets count from this mean. The latest register is one of the result merge's output registers at every corner. Inside each tile the registers arrive 249 to 303 ps after the tile's clock pin at SS (mean 275 ps) and 144 to 182 ps at FF (mean 160 ps).
 
@@ -196,7 +196,7 @@ The block has one supply, VDD, and one ground, VSS. Its grid ends in straps on M
 
 The specification shares the 3% limit on the static drop at 1.25 times the workload power between the levels: 0.4% in the tile and 2.0% in the top at the workload power. Drops of the two levels add, since the tile is fed at its M6 pins by the top's grid.
 
-.. list-table:: Static drop at the workload power, tile of run tile-clock and top of run top-closure, TT at 0.7 V
+.. list-table:: Static drop at the workload power, tile and top of run rebuild, TT at 0.7 V
    :header-rows: 1
 
    * - Workload
@@ -206,13 +206,13 @@ The specification shares the 3% limit on the static drop at 1.25 times the workl
      - Top
      - 1.25 x (tile + top)
    * - fail storm
-     - 127.9
+     - 128.0
      - VDD
      - 0.304%
-     - 0.989%
-     - 1.616%
+     - 0.956%
+     - 1.574%
    * - fail storm
-     - 127.9
+     - 128.0
      - VSS
      - 0.310%
      - 0.969%
@@ -230,7 +230,7 @@ The specification shares the 3% limit on the static drop at 1.25 times the workl
      - 0.316%
      - 0.454%
 
-The power is the whole block's, with each tile at its own run's figure (15.08 mW in the fail storm, 5.29 mW in scan shift). The top's worst drop in the fail storm lies at the south end of the spine on VDD, where the input registers of the fail stream sit, and at the north-east corner on VSS, and in scan shift at the tiles of row 0. The drop maps of run top-closure are ``runs/top-closure-ir-storm.png`` and ``runs/top-closure-ir-shift.png``, and the tile's of run tile-clock ``runs/tile-clock-ir-storm.png`` and ``runs/tile-clock-ir-shift.png``. So the block takes at most 1.62% of the 3%, and the package, bumps and chip grid above them may drop 1.38% (9.7 mV at 0.7 V) at 1.25 times the fail-storm power. ``make handoff`` writes these figures to ``ir/summary.txt``, with a drop map of each level and workload.
+The power is the whole block's, with each tile at its own figure (15.09 mW in the fail storm, 5.30 mW in scan shift). The top's worst drop in the fail storm lies at the south end of the spine on VDD, where the input registers of the fail stream sit, and at the north-east corner on VSS, and in scan shift at the tiles of row 0. The drop maps of run rebuild are ``runs/rebuild-top-ir-fail-storm.png`` and ``runs/rebuild-top-ir-scan-shift.png``, and the tile's ``runs/rebuild-tile-ir-fail-storm.png`` and ``runs/rebuild-tile-ir-scan-shift.png``. So the block takes at most 1.60% of the 3%, and the package, bumps and chip grid above them may drop 1.40% (9.8 mV at 0.7 V) at 1.25 times the fail-storm power. ``make handoff`` writes these figures to ``ir/summary.txt``, with a drop map of each level and workload.
 
 Views
 -----
@@ -260,7 +260,7 @@ Views
      - extraction of the final database in one session for each corner. ASAP7 has one RC rule set, so the three files hold the same values.
    * - constraints
      - ``sdc/LEVEL_MODE_CORNER.sdc`` for func, capture and shift at SS, TT and FF
-     - ``write_sdc`` in a session of that mode and corner with the committed constraints, the final database and its parasitics. The port delays are numbers that include the mean clock arrival of that corner, so use each corner's own file. Each file names its exceptions with their reasons and sources no other file. In shift at the top, the delays against ``shift_ph0`` include the phase's whole latency and lose the credit for the clock path that a port's register shares with the registers at the mean, so they time up to 43 ps lower than the committed constraints. Every other file gives the committed constraints' slack.
+     - ``write_sdc`` in a session of that mode and corner with the committed constraints, the final database and its parasitics. The port delays are numbers that include the mean clock arrival of that corner, so use each corner's own file. Each file names its exceptions with their reasons and sources no other file. In shift at the top, the delays against ``shift_ph0`` include the phase's whole latency and lose the credit for the clock path that a port's register shares with the registers at the mean, so they time up to 45 ps lower than the committed constraints (177 endpoints at SS in run rebuild). Every other file gives the committed constraints' slack.
    * - scan definitions
      - ``scan/fpc_tile.scan.def``, ``scan/fpc_top.scan.def``
      - each chain traced from its ``scan_in`` port in the final database, as DEF SCANCHAINS. The staggered-shift simulation (``make scan-sim``) reads these files and fails when a chain's order, length, ends or phase differ from the netlist.
@@ -274,7 +274,7 @@ Views
 Open items
 ----------
 
-- The block is not signed off. Its open items are listed in the README with their figures.
+- Both levels give SIGNOFF PASS in every mode (run rebuild), but no release run has been made: the README lists what is open.
 - The top's Liberty model covers func mode only. Time capture and shift with the netlist, parasitics and the mode's constraints.
 - The abstract gives VDD and VSS only as slivers where each rail and strap meets the die edge. The M8 and M9 straps run over the whole die, as the Power section describes, and your bumps connect to them there.
-- ``make handoff`` and ``make handoff-check`` were run in full on the layouts before the final ones (runs tile-eco and top-route). On the final layouts only the IR summary, the drop maps and the pin map were made. The stand-alone constraint files and their read-back come from the next full run of ``make handoff``.
+- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run rebuild: 45 files, and 18 mode and corner files read back with no problem.

@@ -309,3 +309,45 @@ The tile is closed with margins for the top, where it is timed flat. Hold inside
      - 8 records a cycle, 7.2 G records/s
    * - IR drop at workload power
      - tile 0.4%, top 2.0%
+
+Final figures
+-------------
+
+The figures below come from run ``rebuild`` of the project's run records, which built both levels from the committed files and signed each off in every mode.
+
+Floorplan
+~~~~~~~~~
+
+- Tile: die 93.960 x 149.850 um (14,080 um\ :sup:`2`), core 93.096 x 148.770 um, 56.6% of the core in cells and taps after routing, 48,451 cells (taps and fill aside), 6.1% of them SLVT.
+- Top: die 223.992 x 642.330 um (143,877 um\ :sup:`2`), spine 36.0 um, channels 8.1 um, 18,339 placed cells, 2.6% of them SLVT.
+
+Clock tree
+~~~~~~~~~~
+
+- Tile, at its ``clk`` pin (``make tile-clock-report``): insertion delay 249.2 to 303.1 ps at SS (mean 274.8 ps, skew 53.9 ps) and 143.9 to 182.4 ps at FF (mean 159.8 ps, skew 38.5 ps), over 8,933 registers, 7,197 of them behind the 1,471 gate copies.
+- Top, at the ``clk_core`` pin: mean arrival at the top's registers 678.8 ps at SS, 525.2 ps at TT and 437.6 ps at FF. The port registers lie within 54.9, 43.3 and 36.7 ps of that mean (limit 55.5 ps), the latest being the result merge's output registers, and no register clock pin exceeds 21.0 ps of slew at TT (limit 60 ps).
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload, TT
+     - Tile power
+     - Tile drop (VDD, VSS)
+     - Block power
+     - Top drop (VDD, VSS)
+     - 1.25 x (tile + top), worst rail
+   * - fail storm
+     - 15.09 mW (clock 7.47 mW)
+     - 0.30%, 0.31%
+     - 128.0 mW
+     - 0.96%, 0.97%
+     - 1.60%
+   * - scan shift
+     - 5.30 mW
+     - 0.05%, 0.05%
+     - 45.0 mW
+     - 0.31%, 0.32%
+     - 0.46%

@@ -13,7 +13,7 @@ OPENROAD ?= openroad
 STA ?= sta
 
 # The run whose layout the pin map shows, which names its picture
-HANDOFF_RUN ?= top-closure
+HANDOFF_RUN ?= rebuild
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func capture shift

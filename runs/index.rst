@@ -136,3 +136,23 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      - 0 (router), see record
      - 2,613
+   * - `rebuild <rebuild.rst>`_
+     - tile
+     - a75777c
+     - rebuilt from the committed files, hold repair in the ECO, signed off in every mode (SIGNOFF PASS)
+     - +14.2
+     - 0.0
+     - +9.6
+     - 0
+     - 0 (router and sign-off)
+     - 7,783
+   * - `rebuild <rebuild.rst>`_
+     - top
+     - d38b286
+     - rebuilt on the tile of ``rebuild``, two ECO rounds, signed off in every mode (SIGNOFF PASS)
+     - +21.9
+     - 0.0
+     - +8.5
+     - 0
+     - 0 (router and sign-off)
+     - 2,691

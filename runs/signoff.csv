@@ -19,17 +19,17 @@ fpc_top,bench_records_per_cycle,8
 fpc_top,bench_storm_end_ns,4105.5
 fpc_top,bench_storm_start_ns,103.4
 fpc_top,bench_threshold_latency_cycles,11
-fpc_top,cell_area_um2,2613.41
+fpc_top,cell_area_um2,2690.65
 fpc_top,core_area_um2,143635
 fpc_top,die_area_um2,143877
 fpc_top,excepted_endpoints,10431
 fpc_top,exceptions,19
-fpc_top,hold_slack_ns,0.00194
+fpc_top,hold_slack_ns,0.008536
 fpc_top,max_delays_ns,0.5
 fpc_top,multicycles,1
 fpc_top,period_ns,1.111
-fpc_top,power_mw,127.876
-fpc_top,setup_slack_ns,0.01127
+fpc_top,power_mw,128.039
+fpc_top,setup_slack_ns,0.021864
 fpc_top,synth_cells,8702
 fpc_top,timed_endpoints,37812
-fpc_top,wire_length_um,497068
+fpc_top,wire_length_um,497846

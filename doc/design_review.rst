@@ -203,3 +203,8 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - medium
      - The tile's ECO stage repairs hold with a 10 ps margin on the routed parasitics (132 buffers).
      - sign-off of the tile of run ``rebuild``: hold +9.6 ps at FF, +15.5 ps at TT and +21.0 ps at SS
+   * - FS-17
+     - Flat timing read each copy's SPEF a second time after the constraints, for the nets whose annotation a set_load drops. Once the budget references were given, no timing update ran inside the constraints, and the second read added the tiles' wires to the first: their wire capacitance doubled, and func read -323.2 ps of setup on a tile path with +52.1 ps in the tile alone.
+     - high
+     - Flat timing updates the timing before the second read, samples the wire capacitance of 200 nets of the first copy before and after it, and stops when any grows.
+     - flat timing of run ``rebuild``: the sampled nets unchanged, func setup +16.2 ps at SS

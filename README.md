@@ -2,11 +2,11 @@
 
 Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. It takes fail records from the capture front-end on a 512-bit AXI4-Stream, sorts each DUT channel's fails into row, column, single-bit and region signatures in one tile per channel, and returns a result word on a 64-bit AXI4-Stream whenever a signature meets one of 16 programmed templates. It is built in ASAP7 at 900 MHz as eight placed copies of one hardened tile plus top logic, with staggered-shift scan.
 
-<img src="runs/top-closure.png" width="100" alt="Routed top: eight tiles in two columns with the spine between them">
+<img src="runs/rebuild-top.png" width="100" alt="Routed top: eight tiles in two columns with the spine between them">
 
-The picture is the routed top of run `top-closure` (commit 4a6a2a7): the eight tiles in two columns, the east column mirrored, and the routed spine between them. The routed tile alone is in `runs/tile-clock-route.png`, and its clock gates with their registers in `runs/tile-clock-gates.png`.
+The picture is the routed top of run `rebuild` (commit d38b286): the eight tiles in two columns, the east column mirrored, and the routed spine between them. The routed tile alone is in `runs/rebuild-tile.png`, and its clock gates with their registers in `runs/rebuild-tile-gates.png`.
 
-The design is not signed off. Both levels are routed and streamed to GDS at 900 MHz, and `signoff run` has been run on each in every mode. The tile gives SIGNOFF PASS (27 checks), with setup +14.1 ps and hold +4.6 ps, on a 56.5% core after its clock gates were split by register cluster. The top gives SIGNOFF FAIL with 28 checks passed: it meets setup and hold in every mode at SS, TT and FF, drc, lvs, crossings and IR, and fails two checks: electrical, on 27 pins over the slew limit and one over the capacitance limit, which the top's ECO stage made worse, and clocks, on 6 port registers 4.5 ps beyond the skew limit and one clock pin at 77 ps of slew. Flat timing meets setup in every mode and misses hold in func and capture on the block's bus inputs into the outer tiles. The status of each target is below, with the open items after it.
+Both levels give SIGNOFF PASS in every mode, on layouts rebuilt from the committed files (run `rebuild`): the tile with 28 checks passed, setup +14.2 ps and hold +9.6 ps at FF, on a 56.6% core, and the top with 30 checks passed, setup +21.9 ps and hold +8.5 ps at FF. On the same layouts the project's own scripts pass: flat timing across the hierarchy in every mode at SS and FF (func setup +16.2 ps, hold +8.5 ps at FF), the staggered-shift simulation through all 70 chains, the four-state simulation, the floorplan and scan checks of both levels, and `make handoff` with its read-back of every stand-alone constraint file. No release run has been made: the build was not started from an empty `build/` by one `make signoff`, so no release is named. The status of each target is below, with the open items after it.
 
 RTL freeze is declared at commit 762c13b. The RTL changes since the first freeze (commit 01fad9b) are two: the shape counters' adders no longer wait for `m_result_tready` (commit fe7d911), and the sweep takes a bin as valid only while its count is not zero (commit 762c13b, design review FS-1). The bench, coverage, mutants and sign-off's equivalence check pass on both. Later changes to the design go through the flow and its scripts, or as an ECO.
 
@@ -16,36 +16,35 @@ Figures come from the run named in each row, recorded in `runs/`, on the commit 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, tile | 900 MHz (1.111 ns), with 10 ps of setup margin for the top | setup +14.1 ps in func at SS; capture and shift met | `tile-clock` (4a6a2a7) |
-| clock, top | 900 MHz (1.111 ns) | setup +11.3 ps in func at SS (`u_tile_e0/rec_hold` into `s_fail_tready`), met in every mode | `top-closure` (4a6a2a7) |
-| hold, every mode at SS, TT and FF | no violation; the tile with 6 ps of margin at FF | tile +4.6 ps at FF on a bus input (margin missed by 1.4 ps), +20.3 ps at SS; top +1.9 ps at FF in func (`xbus_e_in[0]` into tile e0), met in every mode | `tile-clock`, `top-closure` |
-| flat timing across the hierarchy | no violation in any mode at SS and FF | setup met in every mode (func +4.7 ps at SS); shift met; hold in func and capture misses at FF (-33.5 ps, 601 endpoints) and SS (-21.7 ps, 115), on the block's bus inputs into tiles w0 and e0 | `top-closure` |
+| clock, tile | 900 MHz (1.111 ns), with 10 ps of setup margin for the top | setup +14.2 ps in func at SS; capture and shift met | `rebuild` (a75777c) |
+| clock, top | 900 MHz (1.111 ns) | setup +21.9 ps in func at SS, met in every mode | `rebuild` (d38b286) |
+| hold, every mode at SS, TT and FF | no violation; the tile with 6 ps of margin at FF | tile +9.6 ps at FF, +15.5 ps at TT, +21.0 ps at SS; top +8.5 ps at FF, +20.1 ps at TT, +25.6 ps at SS | `rebuild` |
+| flat timing across the hierarchy | no violation in any mode at SS and FF | no violation: func setup +16.2 ps at SS, hold +23.0 ps at SS and +8.5 ps at FF; capture and shift setup +386.5 ps, hold +8.5 ps at FF; no unconstrained endpoint | `rebuild` (scripts of 2e56621) |
 | throughput | 7.2 G records/s (8 a cycle) | 8.000 records a cycle | bench run `workload` |
 | threshold to result | 12 cycles | 11 cycles | bench run `latency` |
-| tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.5% of a 93.096 x 148.770 um core | `tile-clock` |
-| tile outline | die area at most 14,560 um2 | 93.960 x 149.850 um, 14,079.9 um2 | `tile-clock` |
-| top outline | die area at most 148,300 um2 | 223.992 x 642.330 um, 143,876.4 um2 | `top-closure` |
-| tile clock tree (own script, `make tile-clock-report`) | skew within about 5% of the period | skew 53.9 ps at SS and 38.5 ps at FF; mean insertion delay 274.8 ps at SS and 159.8 ps at FF | `tile-clock` |
-| hold repair in the tile | a few hundred buffers | 1,542 (7,225 before the gate copies) | `tile-clock` |
+| tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.6% of a 93.096 x 148.770 um core | `rebuild` |
+| tile outline | die area at most 14,560 um2 | 93.960 x 149.850 um, 14,080 um2 | `rebuild` |
+| top outline | die area at most 148,300 um2 | 223.992 x 642.330 um, 143,877 um2 | `rebuild` |
+| tile clock tree (own script, `make tile-clock-report`) | skew within about 5% of the period | skew 53.9 ps at SS and 38.5 ps at FF; mean insertion delay 274.8 ps at SS and 159.8 ps at FF | `rebuild` |
+| top clock tree (sign-off's clocks check) | port registers within 55.5 ps of the mean arrival; clock pins at most 60 ps at TT | 54.9 ps at SS, 43.3 ps at TT, 36.7 ps at FF; clock pins at most 21.0 ps at TT; mean arrival 678.8, 525.2 and 437.6 ps | `rebuild` |
+| slew and load, top | 0.32 ns; the cells' load limits | worst 0.2874 ns at SS; worst load 10.93 fF against 23.04 fF | `rebuild` |
+| hold repair in the tile | a few hundred buffers | 1,674 (1,542 before the routed repair, 7,225 before the gate copies) | `rebuild` |
 | channels between tiles | at most 10 um | 8.1 um | top floorplan check |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | sign-off's routing check passes at both levels | `tile-clock`, `top-closure` |
-| SLVT share | under 28% at each level | tile 6.1% (536 by the ECO); top 2.6% | floorplan checks |
-| static IR drop at 1.25 times workload power | 3% per rail (0.4% tile, 2.0% top at workload power) | tile fail storm VDD 0.30%, VSS 0.31% (15.08 mW), scan shift 0.05% (5.29 mW); top fail storm VDD 0.99%, VSS 0.97% (127.9 mW with the tiles), scan shift 0.32% (45.0 mW); 1.25 times the sum at most 1.62% | `tile-clock`, `top-closure` |
-| chain lengths | within 2% at each level | tile 8 chains of 1,116 to 1,117; top 6 chains of 569 to 570 | floorplan checks |
-| cells | tile 52,000, top 30,000 (synthesized, in the limits) | tile 43,608 synthesized, 48,319 routed (taps and fill aside); top 8,710 synthesized, 17,575 routed | `tile-clock`, `top-closure` |
-| line and branch coverage | 90% | 100% of 652 lines and 186 branches (top), 100% of 493 lines and 122 branches (tile) | sign-off runs |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 (two survivors argued in design review FS-10) | sign-off runs |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | sign-off's routing check passes at both levels | `rebuild` |
+| SLVT share | under 28% at each level | tile 6.1% (536 by the ECO); top 2.6% | floorplan checks, `rebuild` |
+| static IR drop at 1.25 times workload power | 3% per rail (0.4% tile, 2.0% top at workload power) | tile fail storm VDD 0.30%, VSS 0.31% (15.09 mW), scan shift 0.05% (5.30 mW); top fail storm VDD 0.96%, VSS 0.97% (128.0 mW with the tiles), scan shift 0.32% (45.0 mW); 1.25 times the sum at most 1.60% | `rebuild` |
+| chain lengths | within 2% at each level | tile 8 chains of 1,116 to 1,117; top 6 chains of 569 to 570 | floorplan checks, `rebuild` |
+| cells | tile 52,000, top 30,000 (synthesized, in the limits) | tile 43,608 synthesized, 48,451 routed (taps and fill aside); top 8,702 synthesized, 18,339 placed | `rebuild` |
+| line and branch coverage | 90% | 100% of the lines and branches at both levels | `rebuild` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 (two survivors argued in design review FS-10) | `rebuild` |
 
 ## Open items
 
-- Top electrical: 27 pins over the 0.32 ns slew limit at SS and 2 at TT (worst 0.488 ns), and one pin at 24.09 fF against 23.04 fF. The top's ECO stage inserted 17 repeaters on long spine nets that it sized on estimated parasitics for their new nets, and routed they read up to 0.47 ns. Before that repair, 7 pins were over, worst 0.3777 ns. The next step is a second repair on the routed parasitics of those nets, or sizing up their drivers in place.
-- Top clocks: 6 of 655 port registers lie up to 60.0 ps from the mean arrival at SS against 55.5 ps (the result merge's output registers, late), and one clock pin has 77.2 ps of slew at TT against 60 ps (design review FS-8). The delay buffers after the tree balance only early port registers.
-- Flat timing: hold at FF misses on 601 endpoints in func, worst -33.5 ps, on the block's bus inputs into the bus registers of tiles w0 and e0. Flat timing counts the input budgets from the mean arrival of all registers, tiles included, while sign-off counts from the top's own registers. The rest of the flat run is recorded in `runs/top-closure.rst`.
-- Tile hold margin: +4.6 ps at FF on the bus input `xbus_in[0]`, against the 6 ps that the specification asks of the tile.
-- Tile hold repair: 1,542 buffers against the aim of a few hundred, 543 of the chains on scan links between clock nets and 669 at ports (`runs/tile-clock.rst`).
-- The tile's power in the fail storm rose from 11.55 to 15.08 mW with the clock-gate copies, whose clock pins the root tree drives every cycle. The IR drop of both levels stays within its share.
-- The release run of `make signoff` from a clean checkout has not been made, so no release is named.
-- Each item is listed with its figure in `signoff/pending`. The project's own scripts on the final layouts are recorded in `runs/top-closure.rst` and `runs/tile-clock.rst`.
+- Release 1.0: the release run, one `make signoff` from a clean checkout with an empty `build/`, has not been made, so no release is named and `signoff run --release` has not been run. Run `rebuild` was built in steps (the tile first, then `make signoff` with the tile's stages found up to date, the top's ECO stage changed while the top's earlier stages ran, and the checks after the top's sign-off run by hand), as `runs/rebuild.rst` says.
+- Tile hold repair: 1,674 buffers against the aim of a few hundred; 543 of the chains before routing were on scan links between clock nets, and 669 at ports (`runs/tile-clock.rst`), and the routed repair added 132.
+- The tile's power in the fail storm is 15.09 mW, up from 11.55 mW before the clock-gate copies, whose clock pins the root tree drives every cycle. The IR drop of both levels stays within its share.
+- The top's port skew passes at SS with 0.6 ps to spare, on the result merge's output registers behind its output clock gate.
+- `signoff/pending` is empty. The project's own scripts on the final layouts are recorded in `runs/rebuild.rst`.
 
 ## Using the repository
 
@@ -62,6 +61,7 @@ You need the tools of the `chip` machine image: OpenROAD, Yosys with read_slang,
 | `make handoff` | every view of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, scan definitions (DEF), stand-alone SDC for each mode, IR results and the pin map, from the final runs and sign-off, without building anything |
 | `make handoff-check` | reads each stand-alone SDC back on the final netlist and parasitics and compares it with the committed constraints and sign-off |
 | `make tile-clock-report` | the routed tile's clock insertion delay and skew at SS and FF, one session a corner |
+| `make top-clock-report` | the routed top's port-register arrivals against the mean and its clock-pin slew at SS, TT and FF, on the flow's extraction |
 | `make scan-sim` | the staggered-shift simulation through every chain of the final netlists |
 | `make flat-timing` | flat timing of both levels in every mode at SS and FF, from sign-off's netlists and parasitics |
 | `bash scripts/fourstate.sh` | the four-state simulation in Icarus |

@@ -130,3 +130,6 @@ Other checks of the project
    * - routed clock report of the top (``make top-clock-report``)
      - port-register arrivals against the mean and clock-pin slew at SS, TT and FF on the flow's extraction; it is a report that judges nothing, since sign-off's clocks check judges the same figures, and a missing SPEF or an empty register list stops it
      - the global-routed top, which has no SPEF: ``top_clock_report: no parasitics build/fpc_top/5_1_grt.spef``
+   * - flat timing's annotation of the block (``scripts/flat_timing.sh`` and ``flat_timing.tcl``)
+     - after the parasitics are read the second time, the wire capacitance of 200 nets of the first copy equals each net's total in the block's SPEF within 1%
+     - the same layouts with the timing update before the second read taken out: ``200 of 200 sampled nets differ from the block's SPEF by over 1%``, ``u_tile_w0/_00719_`` at 10.1587 fF against 5.07936 fF

@@ -206,5 +206,5 @@ The plan was reviewed twice against the requirements alone, by working concrete 
    * - FS-17
      - Flat timing read each copy's SPEF a second time after the constraints, for the nets whose annotation a set_load drops. Once the budget references were given, no timing update ran inside the constraints, and the second read added the tiles' wires to the first: their wire capacitance doubled, and func read -323.2 ps of setup on a tile path with +52.1 ps in the tile alone.
      - high
-     - Flat timing updates the timing before the second read, samples the wire capacitance of 200 nets of the first copy before and after it, and stops when any grows.
-     - flat timing of run ``rebuild``: the sampled nets unchanged, func setup +16.2 ps at SS
+     - Flat timing updates the timing before the second read, and then compares the wire capacitance of 200 nets of the first copy with their totals in the block's SPEF, stopping on any difference over 1%.
+     - flat timing of run ``rebuild`` (func setup +16.2 ps at SS); the comparison, run on the same layouts without the timing update, stopped with all 200 sampled nets at twice their SPEF totals

@@ -107,6 +107,49 @@ rm -f "$out"/*.result "$out"/*.partial "$out"/*.status "$out"/*_skew.rpt "$out"/
 [[ $propagated -eq 1 ]] || echo "flat: TRIAL with ideal clocks (--ideal-clocks): no clock tree, no skew"
 echo "flat: top $top_dir, block $block_dir, reports in $out"
 
+# Sample the block's nets with their total wire capacitance from its SPEF, in fF: every
+# session compares them with the flat annotation of the first copy after its last read
+sample_block_nets() {
+  local corner=$1
+  python3 - "$block_dir/parasitics/$corner.spef" "$out/block_sample_$corner.txt" <<'PYTHON'
+import re
+import sys
+
+spef, output = sys.argv[1], sys.argv[2]
+names = {}
+scale = None
+picked = []
+with open(spef) as stream:
+    in_map = False
+    for line in stream:
+        if line.startswith("*C_UNIT"):
+            value, unit = line.split()[1:3]
+            scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+        elif line.startswith("*NAME_MAP"):
+            in_map = True
+        elif in_map and line.startswith("*") and not line.startswith("*D_NET"):
+            fields = line.split()
+            if len(fields) == 2 and fields[0][1:].isdigit():
+                names[fields[0]] = fields[1]
+            elif not line.startswith("*NAME_MAP"):
+                in_map = False
+        if line.startswith("*D_NET"):
+            in_map = False
+            fields = line.split()
+            name = names.get(fields[1], fields[1])
+            cap = float(fields[2]) * scale
+            if re.fullmatch(r"_[0-9]+_", name) and cap > 5.0:
+                picked.append((name, cap))
+                if len(picked) >= 200:
+                    break
+if scale is None or not picked:
+    sys.exit(f"flat: no unit or no sampled net in {spef}")
+with open(output, "w") as stream:
+    for name, cap in picked:
+        stream.write(f"{name} {cap:.6g}\n")
+PYTHON
+}
+
 # Run one sta session for a mode and a corner
 session() {
   local mode=$1 corner=$2 checks libs skew=""
@@ -145,7 +188,7 @@ session() {
       FLAT_TOP_SPEF="$([[ $spef -eq 1 ]] && echo "$top_dir/parasitics/$corner.spef")" \
       FLAT_BLOCK_SPEF="$([[ $spef -eq 1 ]] && echo "$block_dir/parasitics/$corner.spef")" \
       FLAT_SDC="constraints/${top}_$mode.sdc" FLAT_PROPAGATED=$propagated FLAT_SKEW_CLOCK="$skew" \
-      FLAT_REFERENCE="$reference" FLAT_FALSE_FROM="$false_from" FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_THREADS=$threads FLAT_OUT="$out" \
+      FLAT_BLOCK_SAMPLE="$out/block_sample_$corner.txt" FLAT_REFERENCE="$reference" FLAT_FALSE_FROM="$false_from" FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_THREADS=$threads FLAT_OUT="$out" \
       "$sta" -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
   ) > "$out/${mode}_$corner.log" 2>&1
   local status=$?
@@ -156,6 +199,11 @@ session() {
 
 # Run the sessions, a few at a time
 started=$SECONDS
+if [[ $spef -eq 1 ]]; then
+  for corner in $corners; do
+    sample_block_nets "$corner" || { echo "flat timing: FAIL, the block's nets could not be sampled at $corner"; exit 2; }
+  done
+fi
 for mode in $modes; do
   for corner in $corners; do
     while [[ $(jobs -rp | wc -l) -ge $jobs ]]; do

@@ -161,37 +161,45 @@ proc wire_cap {net} {
 # The timing is updated first. Without that, the second read of each copy's SPEF added its
 # wires to the first: the wire capacitance inside the tiles doubled, and a tile path with
 # +52 ps alone read -323 ps. The measure of the mean arrival had updated the timing inside
-# the SDC until the budget references were given. Nets of the first copy are compared
-# before and after the read, and any growth stops the session.
+# the SDC until the budget references were given. Afterwards the wire capacitance of sampled
+# nets of the first copy is compared with their totals in the block's SPEF, and any
+# difference over 1% stops the session. (Reading a net's report before the second read
+# keeps that net from doubling, so the comparison is made only after it.)
 if {$parasitics} {
   sta::set_crpr_enabled 0
   sta::worst_slack_cmd max
   sta::set_crpr_enabled 1
-  set sample {}
-  foreach inst [lrange [get_cells [lindex $instances 0]/*] 0 199] {
-    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
-        dict set sample [get_full_name $net] [list $net [wire_cap $net]]
-      }
-    }
-  }
   read_parasitics
-  set grown 0
-  dict for {name entry} $sample {
-    lassign $entry net before
-    set after [wire_cap $net]
-    if {$after > $before * 1.01 + 1e-3} {
-      incr grown
-      if {$grown <= 3} {
-        puts "flat $mode $corner: wire capacitance of $name rose from $before to $after fF"
+  set sample_file $::env(FLAT_BLOCK_SAMPLE)
+  if {![file readable $sample_file]} {
+    give_up "no sample of the block's nets at $sample_file"
+  }
+  set stream [open $sample_file]
+  set checked 0
+  set off 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name expected
+    set net [get_nets -quiet [lindex $instances 0]/$name]
+    if {![llength $net]} {
+      give_up "sampled net [lindex $instances 0]/$name is not in the flat netlist"
+    }
+    set cap [wire_cap $net]
+    incr checked
+    if {abs($cap - $expected) > 0.01 * $expected + 1e-3} {
+      incr off
+      if {$off <= 3} {
+        puts "flat $mode $corner: wire capacitance of [lindex $instances 0]/$name is $cap fF, its SPEF total $expected fF"
       }
     }
   }
-  if {$grown} {
-    give_up "$grown of [dict size $sample] sampled nets gained wire capacitance when the parasitics were read again"
+  close $stream
+  if {!$checked} {
+    give_up "the sample of the block's nets is empty"
   }
-  step "read parasitics again after the SDC, [dict size $sample] sampled nets of [lindex $instances 0] unchanged"
+  if {$off} {
+    give_up "$off of $checked sampled nets differ from the block's SPEF by over 1% after the parasitics were read again"
+  }
+  step "read parasitics again after the SDC, $checked sampled nets of [lindex $instances 0] as in the block's SPEF"
 }
 
 # Count the drivers that have no parasitics

@@ -33,7 +33,7 @@ $(TILE_HASH)/$(1).sha: FORCE $(2) | $(TILE_HASH)
 endef
 
 # Synthesis
-$(eval $(call tile_hash,1_synth,$(sort $(TILE_RTL)) flow/synth.tcl,TILE_CLOCK_PS SYNTH_DONT_USE WC_NLDM_LIB_FILES))
+$(eval $(call tile_hash,1_synth,$(sort $(TILE_RTL)) flow/synth.tcl flow/synth_map.tcl,TILE_CLOCK_PS SYNTH_DONT_USE WC_NLDM_LIB_FILES))
 $(TILE_DIR)/1_synth.v: $(TILE_HASH)/1_synth.sha | $(TILE_LOGS)
 	@echo "tile: synthesis"
 	@$(TILE_ENV) STAGE_DIR=$(TILE_DIR) RTL_FILES="$(TILE_RTL)" CLOCK_PS=$(TILE_CLOCK_PS) \

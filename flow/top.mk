@@ -86,7 +86,7 @@ $(TOP_TILE_LEF) $(TOP_TILE_LIBS) &: $(TOP_HASH)/tile_views.sha | $(TOP_LOGS)
 
 
 # Synthesis of the top's own logic, the tiles as black boxes
-$(eval $(call top_hash,1_synth,$(TOP_RTL) flow/top_synth.tcl,TOP_CLOCK_PS SYNTH_DONT_USE WC_NLDM_LIB_FILES))
+$(eval $(call top_hash,1_synth,$(TOP_RTL) flow/top_synth.tcl flow/synth_map.tcl,TOP_CLOCK_PS SYNTH_DONT_USE WC_NLDM_LIB_FILES))
 $(TOP_DIR)/1_synth.v: $(TOP_HASH)/1_synth.sha | $(TOP_LOGS)
 	@echo "top: synthesis"
 	@$(call top_run,1_synth,STAGE_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" CLOCK_PS=$(TOP_CLOCK_PS) \

@@ -224,3 +224,12 @@ Own scripts on these layouts
 - Floorplan and scan checks on the routed databases: tile 8 ok (utilization 56.6%), top 14 ok.
 - ``make handoff``: 45 files; ``make handoff-check``: 18 mode and corner files read back, 0 problems. In shift at the top the stand-alone file times 177 port-path endpoints up to 45.0 ps lower than the committed constraints, as the integration notes say.
 - ``make top-clock-report`` and ``make tile-clock-report`` as above.
+
+Changes after the run
+---------------------
+
+Three committed changes came after the stages that they touch had run, and each was run on this run's inputs to show that the result stays the same:
+
+- The top ECO's check for an unchanged database (commit 5134ef6): the final top then wrote a DEF identical to the one that sign-off read.
+- The shared technology mapping of both synthesis scripts (commit 1603ea3): the tile's and the top's netlists came out byte-identical.
+- Flat timing's comparison with the block's SPEF (commit efce7c5): a func SS session read every sampled net at its SPEF total, and the full flat run was made again on it (below).

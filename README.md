@@ -6,7 +6,7 @@ Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. I
 
 The picture is the routed top of run `rebuild` (commit d38b286): the eight tiles in two columns, the east column mirrored, and the routed spine between them. The routed tile alone is in `runs/rebuild-tile.png`, and its clock gates with their registers in `runs/rebuild-tile-gates.png`.
 
-Both levels give SIGNOFF PASS in every mode, on layouts rebuilt from the committed files (run `rebuild`): the tile with 28 checks passed, setup +14.2 ps and hold +9.6 ps at FF, on a 56.6% core, and the top with 30 checks passed, setup +21.9 ps and hold +8.5 ps at FF. On the same layouts the project's own scripts pass: flat timing across the hierarchy in every mode at SS and FF (func setup +16.2 ps, hold +8.5 ps at FF), the staggered-shift simulation through all 70 chains, the four-state simulation, the floorplan and scan checks of both levels, and `make handoff` with its read-back of every stand-alone constraint file. No release run has been made: the build was not started from an empty `build/` by one `make signoff`, so no release is named. The status of each target is below, with the open items after it.
+Both levels give SIGNOFF PASS in every mode, on layouts rebuilt from the committed files (run `rebuild`): the tile with 28 checks passed, setup +14.2 ps and hold +9.6 ps at FF, on a 56.6% core, and the top with 30 checks passed, setup +21.9 ps and hold +8.5 ps at FF. On the same layouts the project's own scripts pass: flat timing across the hierarchy in every mode at SS and FF (func setup +16.2 ps, hold +8.5 ps at FF), the staggered-shift simulation through all 70 chains (and the tile's 8 alone), the four-state simulation, the floorplan and scan checks of both levels, and `make handoff` with its read-back of every stand-alone constraint file. No release run has been made: the build was not started from an empty `build/` by one `make signoff`, so no release is named. The status of each target is below, with the open items after it.
 
 RTL freeze is declared at commit 762c13b. The RTL changes since the first freeze (commit 01fad9b) are two: the shape counters' adders no longer wait for `m_result_tready` (commit fe7d911), and the sweep takes a bin as valid only while its count is not zero (commit 762c13b, design review FS-1). The bench, coverage, mutants and sign-off's equivalence check pass on both. Later changes to the design go through the flow and its scripts, or as an ECO.
 

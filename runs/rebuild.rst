@@ -189,7 +189,7 @@ The routed top is ``runs/rebuild-top.png``, the routed tile ``runs/rebuild-tile.
 Own scripts on these layouts
 ----------------------------
 
-- Flat timing (``make flat-timing``, sign-off's netlists and parasitics of both levels, commit 2e56621): no violation in any mode at SS or FF, and no unconstrained endpoint (86,698 set apart in func behind the false path from the shift enable).
+- Flat timing (``make flat-timing``, sign-off's netlists and parasitics of both levels, commit 2e56621, and again on commit efce7c5 with the same figures): no violation in any mode at SS or FF, and no unconstrained endpoint (86,698 set apart in func behind the false path from the shift enable).
 
 .. list-table::
    :header-rows: 1
@@ -232,4 +232,4 @@ Three committed changes came after the stages that they touch had run, and each 
 
 - The top ECO's check for an unchanged database (commit 5134ef6): the final top then wrote a DEF identical to the one that sign-off read.
 - The shared technology mapping of both synthesis scripts (commit 1603ea3): the tile's and the top's netlists came out byte-identical.
-- Flat timing's comparison with the block's SPEF (commit efce7c5): a func SS session read every sampled net at its SPEF total, and the full flat run was made again on it (below).
+- Flat timing's comparison with the block's SPEF (commit efce7c5): the full flat run made again on it read every sampled net at its SPEF total in all six sessions and gave the same slack in every mode and corner as the table above.

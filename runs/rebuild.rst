@@ -189,7 +189,7 @@ The routed top is ``runs/rebuild-top.png``, the routed tile ``runs/rebuild-tile.
 Own scripts on these layouts
 ----------------------------
 
-- Flat timing (``make flat-timing``, sign-off's netlists and parasitics of both levels, commit 2e56621, and again on commit efce7c5 with the same figures): no violation in any mode at SS or FF, and no unconstrained endpoint (86,698 set apart in func behind the false path from the shift enable).
+Flat timing (``make flat-timing``, sign-off's netlists and parasitics of both levels, commit 2e56621, and again on commit efce7c5 with the same figures): no violation in any mode at SS or FF, and no unconstrained endpoint (86,698 set apart in func behind the false path from the shift enable).
 
 .. list-table::
    :header-rows: 1
@@ -201,24 +201,27 @@ Own scripts on these layouts
      - +16.2 ps
      - +23.0 ps
    * - func, FF
-     -
+     - not timed at FF
      - +8.5 ps
    * - capture, SS
      - +386.5 ps
      - +23.0 ps
    * - capture, FF
-     -
+     - not timed at FF
      - +8.5 ps
    * - shift, SS
      - +386.5 ps
      - +22.8 ps
    * - shift, FF
-     -
+     - not timed at FF
      - +8.5 ps
 
-  The worst boundary paths at SS: setup from ``u_tile_e0/rec_hold_reg`` into ``u_ingress.s_fail_tready`` at +42.0 ps, hold from the row-0 spine register into tile w0 at +93.3 ps. The tiles' registers arrive 29.4 ps before the top's on average at SS.
+The worst boundary paths at SS: setup from ``u_tile_e0/rec_hold_reg`` into ``u_ingress.s_fail_tready`` at +42.0 ps, hold from the row-0 spine register into tile w0 at +93.3 ps. The tiles' registers arrive 29.4 ps before the top's on average at SS.
 
-  Two faults of the script were found and fixed on this run. Counted from the mean of all registers, tiles included, the top's port budgets sat 40 ps before sign-off's, and the bus inputs missed hold by up to 33.5 ps in run ``top-closure``; the references now come from an OpenROAD session of the top's database (design review FS-15). Then, with no timing update inside the SDC any more, reading each copy's SPEF a second time doubled the tiles' wire capacitance, and func read -323.2 ps of setup on a tile path that has +52.1 ps in the tile alone (design review FS-17). The script now updates the timing before that read, and then holds 200 nets of the first copy to their totals in the block's SPEF; without the update that comparison stopped the session with every sampled net at twice its total. The flat run above was made before the comparison was added (commit 2e56621, which sampled nets in a way that a net's own report kept from doubling); a func SS session with the comparison (commit efce7c5) read every sampled net at its SPEF total.
+Two faults of the script were found and fixed on this run. Counted from the mean of all registers, tiles included, the top's port budgets sat 40 ps before sign-off's, and the bus inputs missed hold by up to 33.5 ps in run ``top-closure``; the references now come from an OpenROAD session of the top's database (design review FS-15). Then, with no timing update inside the SDC any more, reading each copy's SPEF a second time doubled the tiles' wire capacitance, and func read -323.2 ps of setup on a tile path that has +52.1 ps in the tile alone (design review FS-17). The script now updates the timing before that read, and then holds 200 nets of the first copy to their totals in the block's SPEF; without the update that comparison stopped the session with every sampled net at twice its total. The flat run above was made before the comparison was added (commit 2e56621, which sampled nets in a way that a net's own report kept from doubling); a func SS session with the comparison (commit efce7c5) read every sampled net at its SPEF total.
+
+The other scripts:
+
 - Staggered-shift simulation (``make scan-sim``) through the sign-off netlists, reading the DEF scan definitions of ``make handoff``: 8 of 8 chains in the tile and 70 of 70 at the top.
 - Four-state simulation (``scripts/fourstate.sh``): FOURSTATE PASS.
 - Floorplan and scan checks on the routed databases: tile 8 ok (utilization 56.6%), top 14 ok.

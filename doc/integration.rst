@@ -13,11 +13,11 @@ Inside, the eight tiles sit in two columns of four with the spine of top logic b
 Pins
 ----
 
-Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of the rebuild run by edge and layer. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
+Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of release 1.0 (run release-1.0) by edge and layer. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
 
-.. image:: ../runs/rebuild-pins.png
+.. image:: ../runs/release-1.0-pins.png
    :width: 320
-   :alt: Pins of fpc_top by edge and layer, run rebuild
+   :alt: Pins of fpc_top by edge and layer, run release-1.0
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Views
 Open items
 ----------
 
-- Both levels give SIGNOFF PASS in every mode (run rebuild), but no release run has been made: the README lists what is open.
+- Release 1.0 (commit b47bdc8) is signed off at both levels in every mode (run release-1.0). The README lists the items that stay open, none of which fails a check.
 - The top's Liberty model covers func mode only. Time capture and shift with the netlist, parasitics and the mode's constraints.
 - The abstract gives VDD and VSS only as slivers where each rail and strap meets the die edge. The M8 and M9 straps run over the whole die, as the Power section describes, and your bumps connect to them there.
-- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run rebuild: 45 files, and 18 mode and corner files read back with no problem.
+- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run release-1.0: 45 files, and 18 mode and corner files read back with no problem. The tables above that name run rebuild hold for release 1.0 too, since that run gave identical final layouts and the same figures. Give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your run in the pin map, whose default name is rebuild.

@@ -313,7 +313,7 @@ The tile is closed with margins for the top, where it is timed flat. Hold inside
 Final figures
 -------------
 
-The figures below come from run ``rebuild`` of the project's run records, which built both levels from the committed files and signed each off in every mode.
+The figures below come from run ``rebuild`` of the project's run records, which built both levels from the committed files and signed each off in every mode. Run ``release-1.0``, which made release 1.0 from a clean checkout, gave identical final layouts and the same figures.
 
 Floorplan
 ~~~~~~~~~

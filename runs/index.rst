@@ -156,3 +156,23 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      - 0 (router and sign-off)
      - 2,691
+   * - `release-1.0 <release-1.0.rst>`_
+     - tile
+     - b47bdc8
+     - one ``make signoff`` from a clean checkout, and ``signoff run --release`` (SIGNOFF PASS)
+     - +14.2
+     - 0.0
+     - +9.6
+     - 0
+     - 0 (router and sign-off)
+     - 7,783
+   * - `release-1.0 <release-1.0.rst>`_
+     - top
+     - b47bdc8
+     - one ``make signoff`` from a clean checkout, and ``signoff run --release`` (SIGNOFF PASS)
+     - +21.9
+     - 0.0
+     - +8.5
+     - 0
+     - 0 (router and sign-off)
+     - 2,691

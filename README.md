@@ -4,47 +4,48 @@ Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. I
 
 <img src="runs/rebuild-top.png" width="100" alt="Routed top: eight tiles in two columns with the spine between them">
 
-The picture is the routed top of run `rebuild` (commit d38b286): the eight tiles in two columns, the east column mirrored, and the routed spine between them. The routed tile alone is in `runs/rebuild-tile.png`, and its clock gates with their registers in `runs/rebuild-tile-gates.png`.
+The picture is the routed top of run `rebuild` (commit d38b286): the eight tiles in two columns, the east column mirrored, and the routed spine between them. The release 1.0 run gave the same layouts, with identical final DEF files. The routed tile alone is in `runs/rebuild-tile.png`, and its clock gates with their registers in `runs/rebuild-tile-gates.png`.
 
-Both levels give SIGNOFF PASS in every mode, on layouts rebuilt from the committed files (run `rebuild`): the tile with 28 checks passed, setup +14.2 ps and hold +9.6 ps at FF, on a 56.6% core, and the top with 30 checks passed, setup +21.9 ps and hold +8.5 ps at FF. On the same layouts the project's own scripts pass: flat timing across the hierarchy in every mode at SS and FF (func setup +16.2 ps, hold +8.5 ps at FF), the staggered-shift simulation through all 70 chains (and the tile's 8 alone), the four-state simulation, the floorplan and scan checks of both levels, and `make handoff` with its read-back of every stand-alone constraint file. No release run has been made: the build was not started from an empty `build/` by one `make signoff`, so no release is named. The status of each target is below, with the open items after it.
+Release 1.0 is commit b47bdc8, and it is signed off. One `make signoff` from a clean clone of that commit with an empty `build/` (run `release-1.0`, 3 hours 9 minutes on 8 threads a stage) built both levels from the RTL to GDS and gave SIGNOFF PASS in every mode: the tile with setup +14.2 ps at SS and hold +9.6 ps at FF on a 56.6% core, and the top with setup +21.9 ps and hold +8.5 ps. In the same run the project's own scripts passed: flat timing across the hierarchy in every mode at SS and FF (func setup +16.2 ps, hold +8.5 ps at FF), the staggered-shift simulation through all 70 chains (and the tile's 8 alone), the four-state simulation, the floorplan and scan checks of both levels, and `make handoff` with its read-back of every stand-alone constraint file. `signoff run --release` then passed on both levels of that build. The status of each target is below, with what stays open after it.
 
 RTL freeze is declared at commit 762c13b. The RTL changes since the first freeze (commit 01fad9b) are two: the shape counters' adders no longer wait for `m_result_tready` (commit fe7d911), and the sweep takes a bin as valid only while its count is not zero (commit 762c13b, design review FS-1). The bench, coverage, mutants and sign-off's equivalence check pass on both. Later changes to the design go through the flow and its scripts, or as an ECO.
 
 ## Targets
 
-Figures come from the run named in each row, recorded in `runs/`, on the commit given there. Slacks are sign-off's, at SS (0.63 V, 100 C) for setup and FF for hold, with extracted parasitics, 5% derates and the specification's uncertainty.
+Figures come from the run named in each row, recorded in `runs/`, on the commit given there. Run `release-1.0` reproduced every sign-off figure of run `rebuild`. Slacks are sign-off's, at SS (0.63 V, 100 C) for setup and FF for hold, with extracted parasitics, 5% derates and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, tile | 900 MHz (1.111 ns), with 10 ps of setup margin for the top | setup +14.2 ps in func at SS; capture and shift met | `rebuild` (a75777c) |
-| clock, top | 900 MHz (1.111 ns) | setup +21.9 ps in func at SS, met in every mode | `rebuild` (d38b286) |
-| hold, every mode at SS, TT and FF | no violation; the tile with 6 ps of margin at FF | tile +9.6 ps at FF, +15.5 ps at TT, +21.0 ps at SS; top +8.5 ps at FF, +20.1 ps at TT, +25.6 ps at SS | `rebuild` |
-| flat timing across the hierarchy | no violation in any mode at SS and FF | no violation: func setup +16.2 ps at SS, hold +23.0 ps at SS and +8.5 ps at FF; capture and shift setup +386.5 ps, hold +8.5 ps at FF; no unconstrained endpoint | `rebuild` (scripts of 2e56621) |
+| clock, tile | 900 MHz (1.111 ns), with 10 ps of setup margin for the top | setup +14.2 ps in func at SS; capture and shift met | `release-1.0` (b47bdc8) |
+| clock, top | 900 MHz (1.111 ns) | setup +21.9 ps in func at SS, met in every mode | `release-1.0` (b47bdc8) |
+| hold, every mode at SS, TT and FF | no violation; the tile with 6 ps of margin at FF | tile +9.6 ps at FF, +15.5 ps at TT, +21.0 ps at SS; top +8.5 ps at FF, +20.1 ps at TT, +25.6 ps at SS | `release-1.0` |
+| flat timing across the hierarchy | no violation in any mode at SS and FF | no violation: func setup +16.2 ps at SS, hold +23.0 ps at SS and +8.5 ps at FF; capture and shift setup +386.5 ps, hold +8.5 ps at FF; no unconstrained endpoint | `release-1.0` (b47bdc8) |
 | throughput | 7.2 G records/s (8 a cycle) | 8.000 records a cycle | bench run `workload` |
 | threshold to result | 12 cycles | 11 cycles | bench run `latency` |
-| tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.6% of a 93.096 x 148.770 um core | `rebuild` |
-| tile outline | die area at most 14,560 um2 | 93.960 x 149.850 um, 14,080 um2 | `rebuild` |
-| top outline | die area at most 148,300 um2 | 223.992 x 642.330 um, 143,877 um2 | `rebuild` |
-| tile clock tree (own script, `make tile-clock-report`) | skew within about 5% of the period | skew 53.9 ps at SS and 38.5 ps at FF; mean insertion delay 274.8 ps at SS and 159.8 ps at FF | `rebuild` |
-| top clock tree (sign-off's clocks check) | port registers within 55.5 ps of the mean arrival; clock pins at most 60 ps at TT | 54.9 ps at SS, 43.3 ps at TT, 36.7 ps at FF; clock pins at most 21.0 ps at TT; mean arrival 678.8, 525.2 and 437.6 ps | `rebuild` |
-| slew and load, top | 0.32 ns; the cells' load limits | worst 0.2874 ns at SS; worst load 10.93 fF against 23.04 fF | `rebuild` |
-| hold repair in the tile | a few hundred buffers | 1,674 (1,542 before the routed repair, 7,225 before the gate copies) | `rebuild` |
+| tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.6% of a 93.096 x 148.770 um core | `release-1.0` |
+| tile outline | die area at most 14,560 um2 | 93.960 x 149.850 um, 14,080 um2 | `release-1.0` |
+| top outline | die area at most 148,300 um2 | 223.992 x 642.330 um, 143,877 um2 | `release-1.0` |
+| tile clock tree (own script, `make tile-clock-report`) | skew within about 5% of the period | skew 53.9 ps at SS and 38.5 ps at FF; mean insertion delay 274.8 ps at SS and 159.8 ps at FF | `release-1.0` |
+| top clock tree (sign-off's clocks check) | port registers within 55.5 ps of the mean arrival; clock pins at most 60 ps at TT | 54.9 ps at SS, 43.3 ps at TT, 36.7 ps at FF; clock pins at most 21.0 ps at TT; mean arrival 678.8, 525.2 and 437.6 ps | `release-1.0` |
+| slew and load, top | 0.32 ns; the cells' load limits | worst 0.2874 ns at SS; worst load 10.93 fF against 23.04 fF | `release-1.0` |
+| hold repair in the tile | a few hundred buffers | 1,674 (1,542 before the routed repair, 7,225 before the gate copies) | `release-1.0` |
 | channels between tiles | at most 10 um | 8.1 um | top floorplan check |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | sign-off's routing check passes at both levels | `rebuild` |
-| SLVT share | under 28% at each level | tile 6.1% (536 by the ECO); top 2.6% | floorplan checks, `rebuild` |
-| static IR drop at 1.25 times workload power | 3% per rail (0.4% tile, 2.0% top at workload power) | tile fail storm VDD 0.30%, VSS 0.31% (15.09 mW), scan shift 0.05% (5.30 mW); top fail storm VDD 0.96%, VSS 0.97% (128.0 mW with the tiles), scan shift 0.32% (45.0 mW); 1.25 times the sum at most 1.60% | `rebuild` |
-| chain lengths | within 2% at each level | tile 8 chains of 1,116 to 1,117; top 6 chains of 569 to 570 | floorplan checks, `rebuild` |
-| cells | tile 52,000, top 30,000 (synthesized, in the limits) | tile 43,608 synthesized, 48,451 routed (taps and fill aside); top 8,702 synthesized, 18,339 placed | `rebuild` |
-| line and branch coverage | 90% | 100% of the lines and branches at both levels | `rebuild` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 (two survivors argued in design review FS-10) | `rebuild` |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | sign-off's routing check passes at both levels | `release-1.0` |
+| SLVT share | under 28% at each level | tile 6.1% (536 by the ECO); top 2.6% | floorplan checks, `release-1.0` |
+| static IR drop at 1.25 times workload power | 3% per rail (0.4% tile, 2.0% top at workload power) | tile fail storm VDD 0.30%, VSS 0.31% (15.09 mW), scan shift 0.05% (5.30 mW); top fail storm VDD 0.96%, VSS 0.97% (128.0 mW with the tiles), scan shift 0.32% (45.0 mW); 1.25 times the sum at most 1.60% | `release-1.0` |
+| chain lengths | within 2% at each level | tile 8 chains of 1,116 to 1,117; top 6 chains of 569 to 570 | floorplan checks, `release-1.0` |
+| cells | tile 52,000, top 30,000 (synthesized, in the limits) | tile 43,608 synthesized, 48,451 routed (taps and fill aside); top 8,702 synthesized, 18,339 placed | `release-1.0` |
+| line and branch coverage | 90% | 100% of the lines and branches at both levels | `release-1.0` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 (two survivors argued in design review FS-10) | `release-1.0` |
 
-## Open items
+## Release 1.0
 
-- Release 1.0: the release run, one `make signoff` from a clean checkout with an empty `build/`, has not been made, so no release is named and `signoff run --release` has not been run. Run `rebuild` was built in steps (the tile first, then `make signoff` with the tile's stages found up to date, the top's ECO stage changed while the top's earlier stages ran, and the checks after the top's sign-off run by hand), as `runs/rebuild.rst` says.
+Release 1.0 is commit b47bdc8. It is signed off at both levels, in every mode, with the release bars of `signoff run --release` and the project's own scripts passed in the same run, as `runs/release-1.0.rst` records. `make handoff` builds its views from that commit, and `doc/integration.rst` says how each is made. These items stay open, and none of them fails a check:
+
 - Tile hold repair: 1,674 buffers against the aim of a few hundred; 543 of the chains before routing were on scan links between clock nets, and 669 at ports (`runs/tile-clock.rst`), and the routed repair added 132.
 - The tile's power in the fail storm is 15.09 mW, up from 11.55 mW before the clock-gate copies, whose clock pins the root tree drives every cycle. The IR drop of both levels stays within its share.
 - The top's port skew passes at SS with 0.6 ps to spare, on the result merge's output registers behind its output clock gate.
-- `signoff/pending` is empty. The project's own scripts on the final layouts are recorded in `runs/rebuild.rst`.
+- `signoff/pending` is empty. The project's own scripts on the release's layouts are recorded in `runs/release-1.0.rst`.
 
 ## Using the repository
 

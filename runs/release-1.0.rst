@@ -15,7 +15,7 @@ Release 1.0 is commit b47bdc8. A fresh clone of that commit, with ``build/`` a l
 
 The clone was made in a cache folder, and the locked limits that sign-off's lock check compares with were put beside it only after the tile's sign-off had started. That sign-off therefore found nothing to compare, and its lock check is not applicable above. The top's sign-off in the same run, and both release runs below, compared the locked limits and passed.
 
-With the run passed, ``signoff run --release`` was run on both levels of the same build, each with its own ``--out``, the tile's while the top was built and the top's beside the top's sign-off:
+``signoff run --release`` was run on both levels of the same build, each with its own ``--out``, once the level's layout was final: the tile's from the end of the top's build, and the top's beside the top's sign-off and flat timing. Both passed:
 
 .. code-block:: text
 
@@ -25,7 +25,7 @@ With the run passed, ``signoff run --release`` was run on both levels of the sam
 Steps and times
 ---------------
 
-The run started at 20:56 and ended at 00:06 UTC, 11,364 s in all. Steps in the background are timed to the point at which the run waited for them.
+The run started at 20:56 and ended at 00:05 UTC, 11,364 s in all. Steps in the background are timed to the point at which the run waited for them.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +41,10 @@ The run started at 20:56 and ended at 00:06 UTC, 11,364 s in all. Steps in the b
      -
    * - top synthesis to GDS and views (``make top-gds top-sources top-views``)
      - 2,365 s
-     - the tile's sign-off (1,162 s), its shift run, floorplan check and clock report, and the tile's release run
+     - the tile's sign-off (1,162 s), its shift run, floorplan check and clock report
    * - top sign-off
      - 2,673 s
-     - the top's shift run, floorplan check and clock report, and the top's release run
+     - the top's shift run, floorplan check and clock report, the tile's release run (21 minutes) and the top's (37 minutes, 26 of them here)
    * - flat timing, six sessions
      - 1,454 s
      - the staggered-shift simulation and the four-state simulation
@@ -55,7 +55,7 @@ The run started at 20:56 and ended at 00:06 UTC, 11,364 s in all. Steps in the b
      - 398 s
      -
 
-The top's sign-off and the top's release run shared the machine for 37 minutes, with a load of up to 29 on 15 cores, so the sign-off step is longer than it would be alone.
+During the top's sign-off, the two release runs shared the machine with it, with a load of up to 29 on 15 cores, so that step is longer than it would be alone.
 
 Against run rebuild
 -------------------

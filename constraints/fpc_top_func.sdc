@@ -16,8 +16,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_tap_top.u_gate_inverse/GCLK u_tap_row0.u_gate_inverse/GCLK u_tap_row1.u_gate_inverse/GCLK u_tap_row2.u_gate_inverse/GCLK u_tap_row3.u_gate_inverse/GCLK}]
 
 # The test clock controller is held in reset while test_mode is low, so its shift enable stays
-# low, as the clock-structure test asserts in every functional window.
-set_false_path -from [get_cells {u_test_clock_ctrl.shift_enable*}]
+# low, as the clock-structure test asserts in every functional window. The register has only an
+# inverted output, which is high in reset. Holding it there keeps every scan mux and clock gate on
+# its functional input, and leaves no endpoint behind an exception.
+set_case_analysis 1 [get_pins {u_test_clock_ctrl.shift_enable*/QN}]
 
 source constraints/fpc_top_common.sdc
 set outside [budget_reference clk_core]

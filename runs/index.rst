@@ -176,3 +176,13 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      - 0 (router and sign-off)
      - 2,691
+   * - `func-case-analysis <func-case-analysis.rst>`_
+     - top
+     - 69a28c5 with the new func constraints
+     - layouts of release 1.0, the shift enable held by case analysis in func, sign-off timing and flat timing in every mode
+     - +21.9
+     - 0.0
+     - +8.5
+     -
+     -
+     -

@@ -35,12 +35,6 @@ memory_gb=${FLAT_MEMORY_GB:-20}
 sta=${STA:-sta}
 openroad=${OPENROAD:-openroad}
 
-# Cells that a false path starts from, for each mode: unconstrained endpoints in their fan-out are
-# counted apart, and every other unconstrained endpoint fails the run
-false_from_func=${FLAT_FALSE_FROM_FUNC:-u_test_clock_ctrl.shift_enable*}
-false_from_capture=${FLAT_FALSE_FROM_CAPTURE:-}
-false_from_shift=${FLAT_FALSE_FROM_SHIFT:-}
-
 # Drivers without parasitics that are accepted, besides tie cells and outputs without a net
 unannotated_limit=${FLAT_UNANNOTATED_LIMIT:-0}
 
@@ -158,8 +152,6 @@ session() {
     FF) checks="min"; libs=$LIB_FF ;;
   esac
   [[ $mode == "$skew_mode" && $corner == "$skew_corner" ]] && skew=$skew_clock
-  local false_from_name=false_from_$mode
-  local false_from=${!false_from_name:-}
   local start=$SECONDS reference="" block_lib
   case $corner in
     SS) block_lib=${BLOCK_LIB_SS:-} ;;
@@ -188,7 +180,7 @@ session() {
       FLAT_TOP_SPEF="$([[ $spef -eq 1 ]] && echo "$top_dir/parasitics/$corner.spef")" \
       FLAT_BLOCK_SPEF="$([[ $spef -eq 1 ]] && echo "$block_dir/parasitics/$corner.spef")" \
       FLAT_SDC="constraints/${top}_$mode.sdc" FLAT_PROPAGATED=$propagated FLAT_SKEW_CLOCK="$skew" \
-      FLAT_BLOCK_SAMPLE="$out/block_sample_$corner.txt" FLAT_REFERENCE="$reference" FLAT_FALSE_FROM="$false_from" FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_THREADS=$threads FLAT_OUT="$out" \
+      FLAT_BLOCK_SAMPLE="$out/block_sample_$corner.txt" FLAT_REFERENCE="$reference" FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_THREADS=$threads FLAT_OUT="$out" \
       "$sta" -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
   ) > "$out/${mode}_$corner.log" 2>&1
   local status=$?
@@ -228,7 +220,7 @@ field() {
   awk -v key="$2" '$1 == key { print $2 }' "$1"
 }
 summary=$out/summary.csv
-echo "mode,corner,setup_wns_ps,setup_tns_ps,setup_violations,hold_wns_ps,hold_tns_ps,hold_violations,unconstrained,false_cut,unannotated,parasitics,clocks,seconds,status" > "$summary"
+echo "mode,corner,setup_wns_ps,setup_tns_ps,setup_violations,hold_wns_ps,hold_tns_ps,hold_violations,unconstrained,unannotated,parasitics,clocks,seconds,status" > "$summary"
 for mode in $modes; do
   for corner in $corners; do
     result=$out/${mode}_$corner.result
@@ -242,7 +234,7 @@ for mode in $modes; do
       continue
     fi
     line="$mode,$corner"
-    for key in setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations unconstrained false_cut unannotated; do
+    for key in setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations unconstrained unannotated; do
       line+=",$(field "$result" $key)"
     done
     line+=",$([[ $spef -eq 1 ]] && echo spef || echo none),$([[ $propagated -eq 1 ]] && echo propagated || echo ideal)"
@@ -261,7 +253,7 @@ for mode in $modes; do
     done
     unconstrained=$(field "$result" unconstrained)
     if [[ $unconstrained != 0 ]]; then
-      echo "FAIL $mode $corner: $unconstrained unconstrained endpoints, see $out/${mode}_${corner}_unconstrained*.rpt"
+      echo "FAIL $mode $corner: $unconstrained unconstrained endpoints, see $out/${mode}_${corner}_unconstrained.rpt"
       failures=$((failures + 1))
       status=failed
     fi

@@ -276,48 +276,25 @@ puts $stream $unconstrained_report
 close $stream
 set unconstrained 0
 if {[string trim $unconstrained_report] ne ""
-    && ![regexp {There are (\d+) unconstrained endpoints} $unconstrained_report -> unconstrained]} {
+    && ![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained_report -> unconstrained]} {
   give_up "check_setup gave an unexpected report, see ${prefix}_unconstrained.rpt"
 }
 
-# Set apart the endpoints that a false path of the mode's SDC cuts off
-# FLAT_FALSE_FROM names the cells that such a false path starts from. Only
-# the unconstrained endpoints in their fan-out are set apart, and the rest
-# still fail the run.
-set cut 0
-if {$unconstrained > 0 && $::env(FLAT_FALSE_FROM) ne ""} {
-  set sources [get_pins -quiet -of_objects [get_cells -quiet $::env(FLAT_FALSE_FROM)] -filter "direction == output"]
-  if {![llength $sources]} {
-    give_up "no output pin matches the false-path sources $::env(FLAT_FALSE_FROM)"
+# List the first few in the log, since any of them fails the run
+set listed {}
+foreach line [lrange [split [string trim $unconstrained_report] \n] 1 end] {
+  if {[string trim $line] ne ""} {
+    lappend listed [string trim $line]
   }
-  set reached {}
-  foreach pin [get_fanout -from $sources -endpoints_only -flat] {
-    dict set reached [get_full_name $pin] 1
-  }
-  set listed 0
-  set stream [open ${prefix}_unconstrained_left.rpt w]
-  foreach line [lrange [split [string trim $unconstrained_report] \n] 1 end] {
-    set name [string trim $line]
-    if {$name eq ""} {
-      continue
-    }
-    incr listed
-    if {[dict exists $reached $name]} {
-      incr cut
-    } else {
-      puts $stream $name
-    }
-  }
-  close $stream
-  if {$listed != $unconstrained} {
-    give_up "check_setup counted $unconstrained unconstrained endpoints but listed $listed"
-  }
-  step "$cut of them cut off by the false paths from $::env(FLAT_FALSE_FROM)"
 }
-set unconstrained [expr {$unconstrained - $cut}]
-step "$unconstrained unconstrained endpoints left"
+if {[llength $listed] != $unconstrained} {
+  give_up "check_setup counted $unconstrained unconstrained endpoints but listed [llength $listed]"
+}
+step "$unconstrained unconstrained endpoints"
+foreach name [lrange $listed 0 4] {
+  step "  unconstrained $name"
+}
 result unconstrained $unconstrained
-result false_cut $cut
 
 # Compare the clock arrival at the top's registers with that at the copies' registers
 if {$::env(FLAT_SKEW_CLOCK) ne ""} {

@@ -57,11 +57,7 @@ def reported(report, net):
     fail(f"no drop/{net} item in the ir check of {report['name']}")
 
 
-def draw(points_by_rail, title, picture, volts):
-    import matplotlib
-    matplotlib.use("Agg")
-    import matplotlib.pyplot as plot
-
+def draw(plot, points_by_rail, title, picture, volts):
     xs = [point[0] for point in points_by_rail["VDD"][0]]
     ys = [point[1] for point in points_by_rail["VDD"][0]]
     aspect = (max(ys) - min(ys)) / max(1.0, max(xs) - min(xs))
@@ -117,15 +113,11 @@ def main():
             if abs(mine - percent) > 0.001:
                 fail(f"{workload} {level} {net}: the voltage file gives {mine:.4f}%, sign-off's report {percent}%")
             figures[net] = (percent, millivolts, worst)
-        picture = out / f"{level}_{workload}_drop.png"
-        draw(maps, f"{level}, {workload.replace('_', ' ')}, {power:.2f} mW at {volts} V "
-             f"(sign-off run {folder.name})", picture, volts)
-        say(f"drew {picture}")
-        results[(workload, level)] = (power, volts, figures, folder)
+        results[(workload, level)] = (power, volts, figures, folder, maps)
 
     # Sum both levels at 1.25 times the workload power
     lines = ["workload   level     power_mW  rail  drop_%   drop_mV  worst at"]
-    for (workload, level), (power, volts, figures, folder) in sorted(results.items()):
+    for (workload, level), (power, volts, figures, folder, maps) in sorted(results.items()):
         for net in RAILS:
             percent, millivolts, worst = figures[net]
             lines.append(f"{workload:10} {level:9} {power:8.2f}  {net}   {percent:7.4f}  {millivolts:7.3f}  "
@@ -147,6 +139,21 @@ def main():
     text = "\n".join(lines) + "\n"
     (out / "summary.txt").write_text(text)
     print(text, end="")
+    say(f"wrote {out / 'summary.txt'}")
+
+    # Draw the maps after the tables, so that a missing picture library costs only the pictures
+    try:
+        import matplotlib
+        matplotlib.use("Agg")
+        import matplotlib.pyplot as plot
+    except ImportError as error:
+        fail(f"no drop maps, since {sys.executable} cannot import the picture library: {error}")
+    for (workload, level), (power, volts, figures, folder, maps) in results.items():
+        picture = out / f"{level}_{workload}_drop.png"
+        draw(plot, maps, f"{level}, {workload.replace('_', ' ')}, {power:.2f} mW at {volts} V "
+             f"(sign-off run {folder.name})", picture, volts)
+        say(f"drew {picture}")
+
     say("PASS" if verdict else "FAIL")
     return 0 if verdict else 1
 

@@ -8,8 +8,9 @@ SHELL := /bin/bash
 -include flow/scan_sim.mk
 -include flow/flat_timing.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
-.PHONY: help model-test cases bench lint early-tile early-top signoff
+.PHONY: help model-test cases eco-cases bench lint early-tile early-top signoff
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -17,12 +18,16 @@ help:
 	@echo "make top-place   top flow through detailed placement"
 	@echo "make signoff     every level to GDS, sign-off and the project's own checks"
 
-# Reference model
-model-test:
-	python3 -m pytest -q tests/test_model.py
+# Reference model, release 1.0's and the patched one of release 1.1
+model-test: eco-src
+	python3 -m pytest -q tests/test_model.py tests/test_model_eco.py
 
 cases:
 	python3 model/gen_cases.py tests/cases
+
+# Release 1.1's cases patch, written again from the patched generator
+eco-cases:
+	bash scripts/eco_cases.sh
 
 # RTL lint
 lint:

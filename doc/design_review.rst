@@ -208,3 +208,45 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - high
      - Flat timing updates the timing before the second read, and then compares the wire capacitance of 200 nets of the first copy with their totals in the block's SPEF, stopping on any difference over 1%.
      - flat timing of run ``rebuild`` (func setup +16.2 ps at SS); the comparison, run on the same layouts without the timing update, stopped with all 200 sampled nets at twice their SPEF totals
+
+Release 1.1
+-----------
+
+The request for the selective counter clear of release 1.1 was reviewed before it was built, against the interface document and the RTL that it touches, for faults in ordinary operation, at mode changes and against the timing budget. Each row changed the request as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - EC-1
+     - The request put a select bit at bit 8 of an op-4 word. Release 1.0 ignores that bit for op 4, and its cases set it at random, so the word 0x4A3C5E910F27D1A5 (bit 8 high, bits 7:0 0xA5) would have cleared only counters 0, 2, 5 and 7 instead of all eight.
+     - high
+     - Op 4 stays exactly as in release 1.0. The selective clear is a new op 5, which release 1.0 ignores, with the counter mask in bits 7:0.
+     - bench run ``status``: all eight counters filled, then op-5 masks of 0x00, each single bit, 0xFF, 0xA5 and 0x7E, and op-4 words with bits 8:0 at 0x000, 0x100, 0x001, 0x080, 0x1FF and 0x15A, each read back. Every release 1.0 case runs unchanged ahead of the new sections.
+   * - EC-2
+     - Each counter's clock gate opened on the one-bit clear, and its hold branch adds the step taken from the result word without the taken qualifier. With the output idle after a class-0 result, an op-5 word naming counter 5 alone would also clock counter 0, which would gain one. A mask of zero would add to every counter whose class bit the last word carried.
+     - high
+     - Each counter's own clear replaces the one-bit clear at both of its uses, the gate enable and the load select. A counter that no clear names is clocked only by its own increment.
+     - bench run ``status``: op-5 clears with masks 0x00, 0x08, 0x80, 0xFE and 0xFF while the output is idle after a class-0 word, and while a class-0 word is held at the output by ``m_result_tready``, with the counters read back exactly
+   * - EC-3
+     - A lane's data register loads only when its lane is flagged, so an unflagged lane still holds an old record, and a bank-5 record looks like op 5. Decoding from the lane registers alone would clear counters from a stale record or from a record beat.
+     - high
+     - A lane's word names counters only where the registered lane flag and the registered configuration-beat flag are both set.
+     - bench run ``config``: bank-5 records in lanes 0 to 5, then a configuration beat that flags only lanes 6 and 7, back to back and after a drain, and an op-5 word left in lane 3's register while words count again
+   * - EC-4
+     - "The union of what its words name" could take in words of other ops in the beat, whose bit fields differ.
+     - medium
+     - Only op-5 words in flagged lanes of a configuration beat name counters. Op 4 names all eight. Other ops name none.
+     - bench run ``config``: one beat with op 1, 2, 3, 4 and 5 words, one with op 1, 2 and 3 and two op-5 words (union 0x95), and three op-5 words that together name all eight
+   * - EC-5
+     - Placing every new cell near its loads puts the decode beside the counters, so about 113 lane signals would cross 430 um of spine.
+     - medium
+     - The decode sits beside the lane registers at the south end of the spine and sends only the eight clear lines north, in place of the one clear line of release 1.0. All its inputs are registers of the same edge, so the change is logic only and the clear acts in the same cycle.
+     - setup and slew of the eight clear lines on routed parasitics in the sign-off of release 1.1's top, and flat timing in func
+
+Two more cases are tested with these rows: an op-5 clear in the first beat after a core reset ends (bench run ``core_reset``), and a clear in the same cycle as a counted word, for a cleared and an uncleared counter, with masks 0x01, 0x20, 0x00 and 0x80 and op 4 (bench run ``status``). The runs ``random_1`` and ``random_2`` add op-5 clears with random masks during traffic and under random stalls.

@@ -147,7 +147,7 @@ A configuration beat has ``s_fail_tuser[8]`` high. Each lane j whose ``s_fail_tu
      - Description
    * - 63:60
      - op
-     - 1 template write, 2 table clear, 3 status read, 4 counter clear, other values do nothing
+     - 1 template write, 2 table clear, 3 status read, 4 counter clear, 5 counter clear by mask (from release 1.1), other values do nothing
    * - 59:56
      - template
      - template index, for op 1
@@ -161,10 +161,10 @@ A configuration beat has ``s_fail_tuser[8]`` high. Each lane j whose ``s_fail_tu
      - width
      - minimum DQ width, for op 1
    * - 7:0
-     - threshold
-     - count threshold, for op 1
+     - threshold, mask
+     - count threshold, for op 1; counters to clear, for op 5 (bit k clears counter k)
 
-Ops 1 and 2 act in tile j. Ops 3 and 4 act in the top. A beat with op 3 in one or more lanes makes one status read. A beat with op 4 in one or more lanes clears the shape counters. A beat that holds both makes the read first, so that the status words show the counts before the clear.
+Ops 1 and 2 act in tile j. Ops 3, 4 and 5 act in the top. A beat with op 3 in one or more lanes makes one status read. A beat with op 4 in one or more lanes clears all eight shape counters. From release 1.1, an op-5 word clears counter k for each bit k of its bits 7:0 that is set, so that a test program can restart some counters and keep the others' counts. A mask of zero clears nothing. The counters that a beat clears are those named by any of its op-4 and op-5 words. A beat that holds a read and a clear makes the read first, so that the status words show the counts before the clear.
 
 Shape classes
 -------------
@@ -343,7 +343,7 @@ A status read gives eight status words, in counter order, with kind 7.
      - value
      - counter value
 
-The top counts every result word (kinds 0 to 4) that leaves ``m_result_tdata``: class counter k by one for each word with class mask bit k set, and counter 7 by one for each overflow bit set. Status words are not counted. The counters are 32 bits wide and wrap. A status read copies all eight counters in the cycle that its beat leaves the top's input register. So when you read while no record is in flight and no word is waiting, the counts are those of every word that you have received. A counter clear acts in the same cycle, after any read in the same beat.
+The top counts every result word (kinds 0 to 4) that leaves ``m_result_tdata``: class counter k by one for each word with class mask bit k set, and counter 7 by one for each overflow bit set. Status words are not counted. The counters are 32 bits wide and wrap. A status read copies all eight counters in the cycle that its beat leaves the top's input register. So when you read while no record is in flight and no word is waiting, the counts are those of every word that you have received. A counter clear (op 4, or op 5 from release 1.1) acts in the same cycle, after any read in the same beat. A cleared counter restarts from the result word taken in that cycle. A counter that the clear does not name counts that word as usual.
 
 Up to two status reads can wait for the output. A read waits from the cycle its beat is taken until its last word is on ``m_result_tdata``. While two are waiting, ``s_fail_tready`` is low, so that no read is ever lost. Status words and result words share the output in an order that the block chooses, but the eight words of one read stay together and in order.
 

@@ -1,19 +1,20 @@
 # Hand-off views
 
+# Release 1.1: release 1.0's tile and the top with the selective counter clear
 TILE_DIR ?= build/fpc_tile
-TOP_DIR ?= build/fpc_top
+HANDOFF_TOP_DIR ?= build/fpc_top_eco
 TILE_SIGNOFF_DIR ?= build/signoff/fpc_tile
-TOP_SIGNOFF_DIR ?= build/signoff/fpc_top
+TOP_SIGNOFF_DIR ?= build/signoff/fpc_top_eco
 TILE_SHIFT_SIGNOFF_DIR ?= build/signoff/fpc_tile_shift
-TOP_SHIFT_SIGNOFF_DIR ?= build/signoff/fpc_top_shift
+TOP_SHIFT_SIGNOFF_DIR ?= build/signoff/fpc_top_eco_shift
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 2
 PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
 
-# The run whose layout the pin map shows, which names its picture
-HANDOFF_RUN ?= rebuild
+# The release whose layout the pin map shows, which names its picture
+HANDOFF_RUN ?= release-1.1
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func capture shift
@@ -24,7 +25,7 @@ HANDOFF_LIBS_FF = $(BC_NLDM_LIB_FILES)
 
 # Inputs from the flow and sign-off, by level
 handoff_build_fpc_tile = $(TILE_DIR)
-handoff_build_fpc_top = $(TOP_DIR)
+handoff_build_fpc_top = $(HANDOFF_TOP_DIR)
 handoff_signoff_fpc_tile = $(TILE_SIGNOFF_DIR)
 handoff_signoff_fpc_top = $(TOP_SIGNOFF_DIR)
 
@@ -59,7 +60,7 @@ handoff-inputs:
 	  if [ ! -s "$$file" ]; then echo "handoff: missing $${file/\/.\//\/}"; missing=$$((missing + 1)); fi; \
 	done; \
 	if [ $$missing -gt 0 ]; then \
-	  echo "handoff: FAIL $$missing inputs missing; build the levels, their views and sign-off first, or point TILE_DIR, TOP_DIR and the *_SIGNOFF_DIR variables at finished runs"; \
+	  echo "handoff: FAIL $$missing inputs missing; build the levels, their views and sign-off first, or point TILE_DIR, HANDOFF_TOP_DIR and the *_SIGNOFF_DIR variables at finished runs"; \
 	  exit 1; \
 	fi; \
 	echo "handoff: all $(words $(HANDOFF_INPUTS)) inputs present"
@@ -132,22 +133,28 @@ $(HANDOFF_DIR)/scan/fpc_top.scan.def: $(call handoff_input,fpc_top,6_final.odb) 
 	  || (tail -20 $(HANDOFF_DIR)/logs/scan_fpc_top.log; rm -f $@; exit 1)
 	@grep "^scan_def: wrote" $(HANDOFF_DIR)/logs/scan_fpc_top.log
 
+# Interpreter of the pictures: the pinned packages that scripts/python_packages.sh installs, when present
+HANDOFF_PYTHON ?= $(firstword $(wildcard build/python/bin/python3) $(PYTHON))
+
 # IR results of both workloads at both levels, with a drop map of each
+# The drop maps are targets beside the tables, so that a run which wrote the tables but no
+# pictures is run again.
 HANDOFF_IR_RUNS = fail_storm:fpc_tile:$(TILE_SIGNOFF_DIR) fail_storm:fpc_top:$(TOP_SIGNOFF_DIR) \
   scan_shift:fpc_tile:$(TILE_SHIFT_SIGNOFF_DIR) scan_shift:fpc_top:$(TOP_SHIFT_SIGNOFF_DIR)
-$(HANDOFF_DIR)/ir/summary.txt: $(foreach run,$(HANDOFF_IR_RUNS),$(lastword $(subst :, ,$(run)))/./report.json) \
+HANDOFF_IR_MAPS = $(foreach run,$(HANDOFF_IR_RUNS),$(HANDOFF_DIR)/ir/$(word 2,$(subst :, ,$(run)))_$(firstword $(subst :, ,$(run)))_drop.png)
+$(HANDOFF_DIR)/ir/summary.txt $(HANDOFF_IR_MAPS) &: $(foreach run,$(HANDOFF_IR_RUNS),$(lastword $(subst :, ,$(run)))/./report.json) \
     scripts/handoff_ir.py | $(HANDOFF_DIR)/ir
-	$(PYTHON) scripts/handoff_ir.py --out $(HANDOFF_DIR)/ir $(HANDOFF_IR_RUNS)
+	$(HANDOFF_PYTHON) scripts/handoff_ir.py --out $(HANDOFF_DIR)/ir $(HANDOFF_IR_RUNS)
 
 # Pin map of the top's abstract
 $(HANDOFF_DIR)/pins/$(HANDOFF_RUN)-pins.png: $(HANDOFF_DIR)/lef/fpc_top.lef scripts/handoff_pins.py | $(HANDOFF_DIR)/pins
-	$(PYTHON) scripts/handoff_pins.py --lef $< --picture $@ --table $(HANDOFF_DIR)/pins/fpc_top_pins.txt \
+	$(HANDOFF_PYTHON) scripts/handoff_pins.py --lef $< --picture $@ --table $(HANDOFF_DIR)/pins/fpc_top_pins.txt \
 	  --title "fpc_top pins, run $(HANDOFF_RUN)"
 
 # List every file with its source, and hold the GDS to what sign-off read
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
-	  --level fpc_tile=$(TILE_DIR):$(TILE_SIGNOFF_DIR) --level fpc_top=$(TOP_DIR):$(TOP_SIGNOFF_DIR)
+	  --level fpc_tile=$(TILE_DIR):$(TILE_SIGNOFF_DIR) --level fpc_top=$(HANDOFF_TOP_DIR):$(TOP_SIGNOFF_DIR)
 
 # Read every stand-alone file back and compare with sign-off's slack
 handoff-check: $(HANDOFF_CHECKS) scripts/handoff_sdc_check.py

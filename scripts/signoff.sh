@@ -7,7 +7,14 @@ source scripts/steps.sh
 
 mkdir -p build/logs
 
-# Build the tile and its views; then sign off the tile and check it while the top is built
+# Install the pictures' packages and check every prerequisite
+# The run stops here on a failure, so that a missing tool or module costs seconds rather
+# than the hours before the step that needs it.
+step python-packages bash scripts/python_packages.sh build/python
+step preflight bash scripts/preflight.sh
+[[ $failed -eq 0 ]] || { finish_steps "signoff: "; exit 1; }
+
+# Build release 1.0's tile and its views; then sign off the tile and check it while the top is built
 # A level's steps run in the order that their inputs allow: the top's sign-off reads the
 # tile's report for its levels check, and flat timing reads both sign-off runs' netlists
 # and parasitics. Each flow stage runs at its pinned thread count.
@@ -18,22 +25,27 @@ step_background signoff-tile-shift signoff_only_step build/logs/signoff_tile_shi
   --out build/signoff/fpc_tile_shift
 step_background tile-check make tile-check-final
 step_background tile-clock make tile-clock-report
+
+# Build release 1.0's top, then release 1.1's change on its routed database
 step top-gds make top-gds top-sources top-views
 step bumps cmp build/fpc_top/bump_sources.toml signoff/fpc_top_bumps.toml
 step_background top-check make top-check-final
 step_background top-clock make top-clock-report
+step eco-gds make eco-src eco-synth eco-gds eco-views
 wait_steps
 
-# Sign off the top, with its shift workload beside it, then the checks across both levels
-step_background signoff-top-shift signoff_only_step build/logs/signoff_top_shift.log power,ir run signoff/fpc_top_shift.toml \
-  --out build/signoff/fpc_top_shift
-step signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
-step_background scan-sim make scan-sim
-step_background fourstate bash scripts/fourstate.sh
-step flat-timing make flat-timing
+# Sign off the changed top with its shift workload, and the released top beside it
+step_background signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
+step_background signoff-eco-shift signoff_only_step build/logs/signoff_eco_shift.log power,ir run signoff/fpc_top_eco_shift.toml \
+  --out build/signoff/fpc_top_eco_shift
+step_background eco-check make eco-check-final
+step_background fourstate make eco-fourstate
+step signoff-eco signoff_step build/logs/signoff_eco.log run signoff/fpc_top_eco.toml
+step_background scan-sim make scan-sim SCAN_SIM_TOP=build/signoff/fpc_top_eco/layout/final.v
+step flat-timing make flat-timing FLAT_TOP_DIR=build/signoff/fpc_top_eco
 wait_steps
 
-# Hand-off views, and their constraints read back against sign-off's slack
+# Hand-off views of release 1.1, and their constraints read back against sign-off's slack
 step handoff make handoff
 step handoff-check make handoff-check
 

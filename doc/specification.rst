@@ -113,7 +113,7 @@ Tile tables and sizing
 
 With the pipeline and control flops, the synthesized tile holds 8,758 flops and about 42,500 cells at 16 entries, against 54,091 cells at 24 entries. The plan's estimate of 26,000 cells left out the condition and reported bits, which with their set, clear and read logic make up most of the difference. The tile's ceiling is 52,000 cells.
 
-The top synthesizes to 8,702 cells, 3,431 of them flops, against the plan's estimate of 15,000 and the ceiling of 30,000. Its flops are the ingress lane registers and flags (524), the spine rows' record and result stages (1,024), the result merge's per-tile entries and output register (1,090), the shape counters with their two snapshot buffers (775), and the test clock controller and reset synchronizer (18). Nearly all of them hold words in flight, which need at most a multiplexer or an enable each, so the top has about 1.5 logic cells for every flop against about 4 in the tile, whose tables are searched and updated every cycle. An estimate of 15,000 cells for this many flops would mean about 3.4 logic cells for each, near the tile's ratio. Release 1.1's selective counter clear adds 127 cells in synthesis (8,829, the tiles not counted).
+The top synthesizes to 8,702 cells, 3,431 of them flops, against the plan's estimate of 15,000 and the ceiling of 30,000. Its flops are the ingress lane registers and flags (524), the spine rows' record and result stages (1,024), the result merge's per-tile entries and output register (1,090), the shape counters with their two snapshot buffers (775), and the test clock controller and reset synchronizer (18). Nearly all of them hold words in flight, which need at most a multiplexer or an enable each, so the top has about 1.5 logic cells for every flop against about 4 in the tile, whose tables are searched and updated every cycle. An estimate of 15,000 cells for this many flops would mean about 3.4 logic cells for each, near the tile's ratio. Release 1.1's selective counter clear adds 194 cells in synthesis (8,896, the tiles not counted).
 
 Clocks
 ------

@@ -72,7 +72,7 @@ diff -ru a/rtl/fpc_top.sv b/rtl/fpc_top.sv
 diff -ru a/rtl/fpc_top_ingress.sv b/rtl/fpc_top_ingress.sv
 --- a/rtl/fpc_top_ingress.sv
 +++ b/rtl/fpc_top_ingress.sv
-@@ -17,28 +17,24 @@
+@@ -17,28 +17,25 @@
    output logic beat_config,
    output logic [TILES-1:0][63:0] lane_data,
    output logic status_read,
@@ -85,6 +85,7 @@ diff -ru a/rtl/fpc_top_ingress.sv b/rtl/fpc_top_ingress.sv
 -  logic [TILES-1:0] lane_clear;
    logic [TILES-1:0] lane_load;
    logic [TILES-1:0] lane_clk;
++  logic [COUNTERS-1:0] lane_clear [TILES];
    logic read_request;
 -  logic clear_request;
    logic [2:0] reads_pending;
@@ -103,7 +104,7 @@ diff -ru a/rtl/fpc_top_ingress.sv b/rtl/fpc_top_ingress.sv
  
    // Count every read that holds or may take a snapshot buffer, including one
    // in the input register and one passing the port in this cycle, because
-@@ -60,12 +56,10 @@
+@@ -60,18 +57,17 @@
        lane_valid <= '0;
        beat_config <= 1'b0;
        status_read <= 1'b0;
@@ -116,26 +117,43 @@ diff -ru a/rtl/fpc_top_ingress.sv b/rtl/fpc_top_ingress.sv
      end
    end
  
-@@ -89,4 +83,22 @@
-     assign lane_data[lane] = stored;
-   end
+   // Register lane data on a gated clock for each lane
+   for (genvar lane = 0; lane < TILES; lane++) begin : g_lane
+     logic [63:0] stored;
++    logic [COUNTERS-1:0] named;
  
-+  // Decode the counter clears of the beat in the input register. Op 4 names
-+  // every counter and op 5 those set in its bits 7:0. Only flagged lanes of a
-+  // configuration beat name any, since an unflagged lane still holds an older
-+  // word. Every input is a register of the same edge, so the clears act in the
-+  // cycle that the beat leaves this register, as the one clear of op 4 did.
-+  always_comb begin
-+    counter_clear = '0;
-+    for (int lane = 0; lane < TILES; lane++) begin
+     assign lane_load[lane] = handshake && s_fail_tuser[lane];
+ 
+@@ -87,6 +83,32 @@
+     end
+ 
+     assign lane_data[lane] = stored;
++
++    // Decode the counters that the lane's word clears. Op 4 names every
++    // counter and op 5 those set in its bits 7:0. Only a flagged lane of a
++    // configuration beat names any, since an unflagged lane still holds an
++    // older word. Every input is a register of the same edge, so the clears
++    // act in the cycle that the beat leaves this register, as op 4 did.
++    always_comb begin
++      named = '0;
 +      if (beat_config && lane_valid[lane]) begin
-+        if (lane_data[lane][63:60] == OP_COUNTER_CLEAR) begin
-+          counter_clear = '1;
-+        end else if (lane_data[lane][63:60] == OP_COUNTER_CLEAR_MASK) begin
-+          counter_clear = counter_clear | lane_data[lane][COUNTERS-1:0];
++        if (stored[63:60] == OP_COUNTER_CLEAR) begin
++          named = '1;
++        end else if (stored[63:60] == OP_COUNTER_CLEAR_MASK) begin
++          named = stored[COUNTERS-1:0];
 +        end
 +      end
 +    end
++
++    assign lane_clear[lane] = named;
 +  end
 +
++  // Join the clears that the lanes name
++  always_comb begin
++    counter_clear = '0;
++    for (int lane = 0; lane < TILES; lane++) begin
++      counter_clear = counter_clear | lane_clear[lane];
++    end
+   end
+ 
  endmodule

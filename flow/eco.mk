@@ -105,7 +105,7 @@ eco-gds: $(ECO_DIR)/6_final.gds
 eco-views: $(ECO_VIEW_FILES)
 
 # The project's own checks on the changed top
-.PHONY: eco-check-final eco-fourstate
+.PHONY: eco-check-final eco-fourstate eco-lines
 eco-check-final: $(ECO_DIR)/6_final.odb
 	$(OPENROAD) -python -exit -threads 2 scripts/check_top_floorplan.py $(ECO_DIR)/6_final.odb flow/top.mk \
 	  $(TOP_DIR)/2_floorplan.odb
@@ -122,3 +122,14 @@ $(ECO_DIR)/eco.png: $(ECO_DIR)/6_final.odb flow/eco_image.py
 
 .PHONY: eco-image
 eco-image: $(ECO_DIR)/eco.png
+
+# Setup, hold and slew of the eight clear lines on the final extraction, one session a corner
+eco-lines: $(ECO_DIR)/6_final.odb
+	@for corner in SS FF; do \
+	  case $$corner in SS) libs="$(WC_NLDM_LIB_FILES)";; FF) libs="$(BC_NLDM_LIB_FILES)";; esac; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) LINES_CORNER=$$corner LINES_LIBS="$$libs $(TILE_VIEWS)/fpc_tile_$$corner.lib" \
+	    LINES_DB=$(ECO_DIR)/6_final.odb LINES_SDC=constraints/fpc_top_func.sdc LINES_SPEF=$(ECO_DIR)/6_final.spef \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/eco_lines.tcl > $(ECO_LOGS)/lines_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/lines_$$corner.log; exit 1; }; \
+	  grep "^eco_lines" $(ECO_LOGS)/lines_$$corner.log; \
+	done

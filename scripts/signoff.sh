@@ -39,6 +39,7 @@ step_background signoff-top signoff_step build/logs/signoff_top.log run signoff/
 step_background signoff-eco-shift signoff_only_step build/logs/signoff_eco_shift.log power,ir run signoff/fpc_top_eco_shift.toml \
   --out build/signoff/fpc_top_eco_shift
 step_background eco-check make eco-check-final
+step_background eco-lines make eco-lines
 step_background fourstate make eco-fourstate
 step signoff-eco signoff_step build/logs/signoff_eco.log run signoff/fpc_top_eco.toml
 step_background scan-sim make scan-sim SCAN_SIM_TOP=build/signoff/fpc_top_eco/layout/final.v

@@ -133,3 +133,12 @@ Other checks of the project
    * - flat timing's annotation of the block (``scripts/flat_timing.sh`` and ``flat_timing.tcl``)
      - after the parasitics are read the second time, the wire capacitance of 200 nets of the first copy equals each net's total in the block's SPEF within 1%
      - the same layouts with the timing update before the second read taken out: ``200 of 200 sampled nets differ from the block's SPEF by over 1%``, ``u_tile_w0/_00719_`` at 10.1587 fF against 5.07936 fF
+   * - unconstrained endpoints of flat timing (``scripts/flat_timing.tcl``)
+     - no endpoint of the flat design is unconstrained in any mode at SS or FF, and none is set apart
+     - release 1.0's func constraints, with the false path from the shift enable: ``FAIL func SS: 86698 unconstrained endpoints``, every one an SE pin
+   * - prerequisites of a full run (``scripts/preflight.sh``, ``tests/checks/test_preflight.sh``)
+     - every tool that ``make signoff`` calls runs, every Python module that each interpreter imports loads, the kit's files are there and ``build/`` has 25 GB free, checked in a few seconds before the first step
+     - PATH without verilator or klayout, matplotlib shadowed, ``FLOW_HOME`` at an empty folder, and a free-space demand of 1,000,000 GB; each stops the run with a list of what is missing
+   * - clear lines of release 1.1 (``make eco-lines``, ``scripts/eco_lines.tcl``)
+     - a report of each counter's clear line on the final extraction: the worst setup slack at SS and hold slack at FF of any path through it, the slack at its clock gate's enable and the worst slew; a counter without its line stops it, and sign-off judges the figures
+     - release 1.0's top, which has no such lines: ``eco_lines: 8 counters without a line``

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work, rows FS-18 to FS-21 while building release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +208,26 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - high
      - Flat timing updates the timing before the second read, and then compares the wire capacitance of 200 nets of the first copy with their totals in the block's SPEF, stopping on any difference over 1%.
      - flat timing of run ``rebuild`` (func setup +16.2 ps at SS); the comparison, run on the same layouts without the timing update, stopped with all 200 sampled nets at twice their SPEF totals
+   * - FS-18
+     - The first layout of release 1.1's change decoded the clears with the configuration-beat flag in every lane's first gate and the lines on BUFx3 repeaters. The flag's register then drove ten loads at 420 ps of slew, and the path from it to counter 7's clock gate missed setup by 298.7 ps at SS. The lane registers are clocked 134 to 216 ps after the counters' clock gates, which sit near the root of their branches, so a path from them to a gate has about 860 ps at SS.
+     - high
+     - The flag joins last, at each line's driver (an OAI21), the decode cells and repeaters are SLVT, each line starts at a BUFx4f beside its driver and is repeated every 130 um, and each counter's copy of a shared gate is sized for its share of the loads.
+     - sign-off timing of release 1.1's top (setup +21.9 ps at SS, the same as release 1.0), and ``make eco-lines``: every line meets setup by 68.7 ps or more at SS
+   * - FS-19
+     - Routed beside the root clock's trunk, which runs north from the ``clk_core`` pin up the spine on M5, the clear lines added 12 fF of coupling to the trunk's first net. Every register's clock in func arrived 38 ps later, sign-off took a different register as the port budgets' reference, and hold on the bus inputs into tile e0 fell from +8.5 to +5.0 ps at FF.
+     - medium
+     - The ECO keeps the decode's drivers and the repeaters 8 um or more from the trunk.
+     - sign-off of release 1.1's top: mean arrival and hold at FF as in release 1.0 (+8.5 ps)
+   * - FS-20
+     - Icarus cannot elaborate a part-select of a lane word indexed by a loop variable, so the four-state simulation of release 1.1 did not build.
+     - low
+     - Each lane decodes its own clear inside the lane's generate block, and a loop joins the eight masks.
+     - ``make eco-fourstate`` (FOURSTATE PASS), and the equivalence check of release 1.1's top against the new synthesis
+   * - FS-21
+     - With release 1.1's RTL the mutant draw took in a stuck-at-1 on the row-0 tap's enable in the test clock controller, which release 1.0's bench also misses: the extra tap pulses in test mode reached an idle top and left every port as it was.
+     - medium
+     - The bench's ``test_reset`` run holds a core reset through idle test cycles with ``scan_en`` low, and checks that ``s_fail_tready`` stays high, since no tap may pulse.
+     - sign-off mutants of release 1.1: control 20 of 20 caught, the mutant included
 
 Release 1.1
 -----------

@@ -353,3 +353,30 @@ Power
      - 45.0 mW
      - 0.31%, 0.32%
      - 0.46%
+
+Release 1.1
+-----------
+
+Release 1.1 adds the selective counter clear (op 5 of the configuration word) as an ECO on release 1.0's routed top. The tiles, the ports, the pins and the clock tree are release 1.0's, and the frozen RTL, bench and cases stay as they are, so that make still rebuilds release 1.0's databases. The change lives in patches under ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+
+Logic
+~~~~~
+
+Release 1.0 decoded op 4 from the input ports into one clear register at the south end of the spine, whose output crossed the spine to the shape counters. Release 1.1 decodes op 4 and op 5 from the registered lane words, lane flags and configuration-beat flag, beside those registers, and sends eight clear lines north, one for each counter. Each counter's own line opens its clock gate and selects its restart. All inputs of the decode are registers of the same edge, so the clear acts in the same cycle as before and no register is added. The one-bit clear register goes.
+
+Synthesis of the patched RTL gives 8,896 cells against release 1.0's 8,702, and one flop less (3,430). The ECO maps the decode by hand into 113 cells (three gates and eight AOI21 cells for each lane, two OR4 and one OAI21 for each counter, and one inverter for the beat flag). Each of the three gates that took the one-bit clear at the counters is copied once for every counter, 24 cells, and each line is repeated four or five times, 33 cells. So the ECO adds 170 cells and removes the 36 that it leaves without a load, within its limit of 400.
+
+ECO flow
+~~~~~~~~
+
+``flow/top_func_eco.py`` runs on release 1.0's final top, as make builds it, with that top's parasitics:
+
+#. The fillers are removed and incremental global routing is opened.
+#. The clear register's fan-out is traced through its repeaters to the three gates that take it, and each gate's loads are sorted by the counter that they feed. A load that feeds more than one counter stops the run.
+#. The decode cells are created beside each lane's registers, the line drivers and repeaters along the spine, and the gate copies at the centre of their loads. Every released load of a shared gate moves to its counter's copy.
+#. The scan chain is closed round the clear register, through the hold buffer that followed it, and every released cell left without a load is removed, back along its inputs.
+#. The new cells are legalized with every released cell locked, the wires of every net whose pins changed are removed, and those nets are routed again globally and in detail. Antennas are repaired, and the fillers are placed again.
+
+Extraction, the final database, GDS and the views follow as for release 1.0's top. ``make eco-lines`` reports each line's slack and slew on the final extraction.
+
+The lines are kept 8 um or more from the root clock's trunk, which runs north from the ``clk_core`` pin up the spine, because coupling to it delays every register's clock (design review FS-19). The decode and repeaters are SLVT cells, and the beat flag joins at each line's driver, because the lane registers are clocked 134 to 216 ps after the counters' clock gates (design review FS-18).

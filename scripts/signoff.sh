@@ -34,20 +34,28 @@ step_background top-clock make top-clock-report
 step eco-gds make eco-src eco-synth eco-gds eco-views
 wait_steps
 
-# Sign off the changed top with its shift workload, and the released top beside it
-step_background signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
+# Sign off the changed top with its shift workload and the project's checks on it
+# At most one of the top's full sign-off runs goes at a time: each takes about 10 GB with a
+# simulator build of 6 GB beside it, and with both of them, the shift run and flat timing
+# on 48 GB, the kernel stopped both sign-off runs for want of memory.
 step_background signoff-eco-shift signoff_only_step build/logs/signoff_eco_shift.log power,ir run signoff/fpc_top_eco_shift.toml \
   --out build/signoff/fpc_top_eco_shift
 step_background eco-check make eco-check-final
 step_background eco-lines make eco-lines
 step_background fourstate make eco-fourstate
 step signoff-eco signoff_step build/logs/signoff_eco.log run signoff/fpc_top_eco.toml
+wait_steps
+
+# Flat timing of the changed top with the tile, and the staggered-shift simulation
 step_background scan-sim make scan-sim SCAN_SIM_TOP=build/signoff/fpc_top_eco/layout/final.v
 step flat-timing make flat-timing FLAT_TOP_DIR=build/signoff/fpc_top_eco
 wait_steps
 
-# Hand-off views of release 1.1, and their constraints read back against sign-off's slack
+# Hand-off views of release 1.1, and their constraints read back against sign-off's slack,
+# with the released top's sign-off beside them
+step_background signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
 step handoff make handoff
 step handoff-check make handoff-check
+wait_steps
 
 finish_steps "signoff: "

@@ -33,3 +33,21 @@ fpc_top,setup_slack_ns,0.021864
 fpc_top,synth_cells,8702
 fpc_top,timed_endpoints,37812
 fpc_top,wire_length_um,497846
+fpc_top_eco,bench_records_per_cycle,8
+fpc_top_eco,bench_storm_end_ns,4105.5
+fpc_top_eco,bench_storm_start_ns,103.4
+fpc_top_eco,bench_threshold_latency_cycles,11
+fpc_top_eco,cell_area_um2,2707.23
+fpc_top_eco,core_area_um2,143635
+fpc_top_eco,die_area_um2,143877
+fpc_top_eco,excepted_endpoints,6954
+fpc_top_eco,exceptions,19
+fpc_top_eco,hold_slack_ns,0.008528
+fpc_top_eco,max_delays_ns,0.5
+fpc_top_eco,multicycles,1
+fpc_top_eco,period_ns,1.111
+fpc_top_eco,power_mw,128.067
+fpc_top_eco,setup_slack_ns,0.021927
+fpc_top_eco,synth_cells,8896
+fpc_top_eco,timed_endpoints,37804
+fpc_top_eco,wire_length_um,503517

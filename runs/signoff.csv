@@ -22,7 +22,7 @@ fpc_top,bench_threshold_latency_cycles,11
 fpc_top,cell_area_um2,2690.65
 fpc_top,core_area_um2,143635
 fpc_top,die_area_um2,143877
-fpc_top,excepted_endpoints,10431
+fpc_top,excepted_endpoints,6956
 fpc_top,exceptions,19
 fpc_top,hold_slack_ns,0.008536
 fpc_top,max_delays_ns,0.5

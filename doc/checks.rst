@@ -142,3 +142,6 @@ Other checks of the project
    * - clear lines of release 1.1 (``make eco-lines``, ``scripts/eco_lines.tcl``)
      - a report of each counter's clear line on the final extraction: the worst setup slack at SS and hold slack at FF of any path through it, the slack at its clock gate's enable and the worst slew; a counter without its line stops it, and sign-off judges the figures
      - release 1.0's top, which has no such lines: ``eco_lines: 8 counters without a line``
+   * - spine regions of release 1.1's top (``make eco-check-final``, ``scripts/check_top_floorplan.py`` with ``signoff/fpc_top_eco.toml``)
+     - every register of release 1.0's spine regions is in the ECO top within 1 um of its region, except the released cells that the ECO's sign-off configuration lists as removed, and none of those is there
+     - release 1.1's top without the list: ``u_ingress.counter_clear$_SDFF_PN0_ of region ingress is missing``; with ``u_ingress.beat_config$_SDFF_PN0_`` added to the list: ``listed as removed but is there``

@@ -108,7 +108,7 @@ eco-views: $(ECO_VIEW_FILES)
 .PHONY: eco-check-final eco-fourstate eco-lines
 eco-check-final: $(ECO_DIR)/6_final.odb
 	$(OPENROAD) -python -exit -threads 2 scripts/check_top_floorplan.py $(ECO_DIR)/6_final.odb flow/top.mk \
-	  $(TOP_DIR)/2_floorplan.odb
+	  $(TOP_DIR)/2_floorplan.odb signoff/fpc_top_eco.toml
 
 eco-fourstate: $(ECO_SRC)/applied
 	bash scripts/fourstate.sh $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))

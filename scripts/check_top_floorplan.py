@@ -20,11 +20,20 @@ TAP_DISTANCE_UM = 2.0
 # legalization, which can move a register a few rows out of its region.
 REGION_ALLOWANCE_UM = 1.0
 
-if not 2 <= len(sys.argv) <= 4:
-    sys.exit("usage: openroad -python -exit scripts/check_top_floorplan.py TOP.odb [SETTINGS.mk] [FLOORPLAN.odb]")
+if not 2 <= len(sys.argv) <= 5:
+    sys.exit("usage: openroad -python -exit scripts/check_top_floorplan.py TOP.odb [SETTINGS.mk] [FLOORPLAN.odb] "
+             "[ECO.toml]")
 database_path = sys.argv[1]
 settings_path = sys.argv[2] if len(sys.argv) > 2 else "flow/top.mk"
 floorplan_path = sys.argv[3] if len(sys.argv) > 3 else os.path.join(os.path.dirname(database_path), "2_floorplan.odb")
+# An ECO's sign-off configuration lists under [frozen] except the released cells that it removes
+removed_on_purpose = set()
+if len(sys.argv) > 4:
+    import tomllib
+    with open(sys.argv[4], "rb") as handle:
+        removed_on_purpose = set(tomllib.load(handle)["frozen"]["except"])
+    if not removed_on_purpose:
+        sys.exit(f"check_top_floorplan: {sys.argv[4]} lists no removed cell under [frozen] except")
 settings = read_settings(settings_path, ("TOP_SIGNAL_LAYERS", "TOP_CLOCK_LAYERS"))
 database = read_database(database_path)
 block = database.getChip().getBlock()
@@ -229,6 +238,7 @@ if corners(regions.getDieArea()) != corners(die) or places != planned:
 members = 0
 strays = 0
 worst = 0
+removed = 0
 for group in regions.getGroups():
     region = group.getRegion()
     boxes = list(region.getBoundaries()) if region is not None else []
@@ -237,6 +247,11 @@ for group in regions.getGroups():
         continue
     for member in group.getInsts():
         inst = block.findInst(member.getName())
+        if member.getName() in removed_on_purpose:
+            if inst is not None:
+                failures.append(f"{member.getName()} of region {region.getName()} is listed as removed but is there")
+            removed += 1
+            continue
         if inst is None:
             failures.append(f"{member.getName()} of region {region.getName()} is missing")
             continue
@@ -252,7 +267,8 @@ for group in regions.getGroups():
 if not members:
     failures.append(f"no region member in {floorplan_path}")
 report.check("regions", failures, f"{members} members of {len(list(regions.getGroups()))} spine regions within "
-                                  f"{REGION_ALLOWANCE_UM:g} um of them, {strays} partly outside by up to {worst:.3f} um")
+                                  f"{REGION_ALLOWANCE_UM:g} um of them, {strays} partly outside by up to {worst:.3f} um"
+                                  + (f", {removed} removed by the ECO" if removed_on_purpose else ""))
 
 # The top's own scan chains, which leave out the reset synchronizer's stages
 chains = {index: (block.findBTerm(f"scan_in[{index}]"), block.findBTerm(f"scan_out[{index}]")) for index in TOP_CHAINS}

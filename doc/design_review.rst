@@ -217,7 +217,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - Routed beside the root clock's trunk, which runs north from the ``clk_core`` pin up the spine on M5, the clear lines added 12 fF of coupling to the trunk's first net. Every register's clock in func arrived 38 ps later, sign-off took a different register as the port budgets' reference, and hold on the bus inputs into tile e0 fell from +8.5 to +5.0 ps at FF.
      - medium
      - The ECO keeps the decode's drivers and the repeaters 8 um or more from the trunk.
-     - sign-off of release 1.1's top: mean arrival and hold at FF as in release 1.0 (+8.5 ps)
+     - sign-off of release 1.1's top in run release-1.1: mean arrival in func at SS 680.3 ps against 678.8 ps in release 1.0, and hold at FF +8.5 ps as in release 1.0
    * - FS-20
      - Icarus cannot elaborate a part-select of a lane word indexed by a loop variable, so the four-state simulation of release 1.1 did not build.
      - low

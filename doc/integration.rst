@@ -3,6 +3,8 @@ Integration notes
 
 Elver-FPC is delivered as one hardened block, ``fpc_top``, which contains eight placed copies of the hardened tile ``fpc_tile``. You place ``fpc_top`` as a macro in the fail-capture ASIC, connect its ports as the Elver-FPC interface document describes, supply it from the bump array above it, and time it with the views listed under Views. The tile is delivered as well, but you never place it yourself.
 
+Release 1.1 changes one thing for the integrator: configuration op 5, the counter clear by mask, which the Elver-FPC interface document describes in its configuration-word table and its counters section. Ports, pins, outline, latency, timing budgets, clocks, test, reset and power are those of release 1.0. The hand-off of release 1.1 holds the ECO's top with the tile of release 1.0, so replace every view of ``fpc_top`` (GDS, LEF, Liberty at SS, TT and FF, netlist, scan definitions, SPEF and stand-alone SDC) and keep the tile's.
+
 Outline and placement
 ---------------------
 
@@ -13,11 +15,11 @@ Inside, the eight tiles sit in two columns of four with the spine of top logic b
 Pins
 ----
 
-Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of release 1.0 (run release-1.0) by edge and layer. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
+Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of release 1.1 (run release-1.1) by edge and layer, which are release 1.0's. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
 
-.. image:: ../runs/release-1.0-pins.png
+.. image:: ../runs/release-1.1-pins.png
    :width: 320
-   :alt: Pins of fpc_top by edge and layer, run release-1.0
+   :alt: Pins of fpc_top by edge and layer, run release-1.1
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,7 @@ Balance your tree to the block's ``clk_core`` pin with the insertion delay below
      - 474.3
      - 36.7
 
-The port budgets count from this mean. The latest register is one of the result merge's output registers at every corner. Inside each tile the registers arrive 249 to 303 ps after the tile's clock pin at SS (mean 275 ps) and 144 to 182 ps at FF (mean 160 ps).
+The port budgets count from this mean. The latest register is one of the result merge's output registers at every corner. The table is release 1.0's, from the flow's clock report. For release 1.1, whose ECO removed one port register (the one-bit clear register), sign-off's clocks check of run release-1.1 gives a mean arrival in func of 680.3 ps at SS, 526.4 ps at TT and 438.7 ps at FF, over 654 port registers, and a largest distance from the mean of 54.3, 42.8 and 36.3 ps (limit 55.5 ps), again at ``u_result_merge.m_result_tdata[25]``, which arrives at 734.6, 569.3 and 475.1 ps. The stand-alone constraints of release 1.1 carry these arrivals. Inside each tile the registers arrive 249 to 303 ps after the tile's clock pin at SS (mean 275 ps) and 144 to 182 ps at FF (mean 160 ps).
 
 Test
 ----
@@ -196,7 +198,7 @@ The block has one supply, VDD, and one ground, VSS. Its grid ends in straps on M
 
 The specification shares the 3% limit on the static drop at 1.25 times the workload power between the levels: 0.4% in the tile and 2.0% in the top at the workload power. Drops of the two levels add, since the tile is fed at its M6 pins by the top's grid.
 
-.. list-table:: Static drop at the workload power, tile and top of run rebuild, TT at 0.7 V
+.. list-table:: Static drop at the workload power, the tile and the ECO's top of run release-1.1, TT at 0.7 V
    :header-rows: 1
 
    * - Workload
@@ -206,13 +208,13 @@ The specification shares the 3% limit on the static drop at 1.25 times the workl
      - Top
      - 1.25 x (tile + top)
    * - fail storm
-     - 128.0
+     - 128.1
      - VDD
      - 0.304%
-     - 0.956%
-     - 1.574%
+     - 0.960%
+     - 1.580%
    * - fail storm
-     - 128.0
+     - 128.1
      - VSS
      - 0.310%
      - 0.969%
@@ -230,7 +232,7 @@ The specification shares the 3% limit on the static drop at 1.25 times the workl
      - 0.316%
      - 0.454%
 
-The power is the whole block's, with each tile at its own figure (15.09 mW in the fail storm, 5.30 mW in scan shift). The top's worst drop in the fail storm lies at the south end of the spine on VDD, where the input registers of the fail stream sit, and at the north-east corner on VSS, and in scan shift at the tiles of row 0. The drop maps of run rebuild are ``runs/rebuild-top-ir-fail-storm.png`` and ``runs/rebuild-top-ir-scan-shift.png``, and the tile's ``runs/rebuild-tile-ir-fail-storm.png`` and ``runs/rebuild-tile-ir-scan-shift.png``. So the block takes at most 1.60% of the 3%, and the package, bumps and chip grid above them may drop 1.40% (9.8 mV at 0.7 V) at 1.25 times the fail-storm power. ``make handoff`` writes these figures to ``ir/summary.txt``, with a drop map of each level and workload.
+The power is the whole block's, with each tile at its own figure (15.09 mW in the fail storm, 5.30 mW in scan shift). The top's worst drop in the fail storm lies at the south end of the spine on VDD, where the input registers of the fail stream sit, and at the north-east corner on VSS, and in scan shift at the tiles of row 0. The top's drop maps of run release-1.1 are ``runs/release-1.1-top-ir-fail-storm.png`` and ``runs/release-1.1-top-ir-scan-shift.png``. The tile's are ``runs/rebuild-tile-ir-fail-storm.png`` and ``runs/rebuild-tile-ir-scan-shift.png``, which run release-1.1 drew again byte for byte. Release 1.0's top (run rebuild, 128.04 mW in the fail storm) dropped 0.956% on VDD there, 1.574% at 1.25 times the sum, and its other drops equal those above to the third decimal; its maps are ``runs/rebuild-top-ir-fail-storm.png`` and ``runs/rebuild-top-ir-scan-shift.png``. So the block takes at most 1.60% of the 3%, and the package, bumps and chip grid above them may drop 1.40% (9.8 mV at 0.7 V) at 1.25 times the fail-storm power. ``make handoff`` writes these figures to ``ir/summary.txt``, with a drop map of each level and workload.
 
 Views
 -----
@@ -277,4 +279,5 @@ Open items
 - Release 1.0 (commit b47bdc8) is signed off at both levels in every mode (run release-1.0). The README lists the items that stay open, none of which fails a check.
 - The top's Liberty model covers func mode only. Time capture and shift with the netlist, parasitics and the mode's constraints.
 - The abstract gives VDD and VSS only as slivers where each rail and strap meets the die edge. The M8 and M9 straps run over the whole die, as the Power section describes, and your bumps connect to them there.
-- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run release-1.0: 45 files, and 18 mode and corner files read back with no problem. The tables above that name run rebuild hold for release 1.0 too, since that run gave identical final layouts and the same figures. Give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your run in the pin map, whose default name is rebuild.
+- Release 1.1 (commit 6c68335) is signed off: the tile, the ECO's top and release 1.0's top each gave SIGNOFF PASS in one ``make signoff`` from an empty ``build/`` (run release-1.1), and ``signoff run --release`` passed on the tile and the ECO's top. The README lists the items that stay open, none of which fails a check.
+- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run release-1.1: 45 files, the ECO's top with the tile of release 1.0, and 18 mode and corner files read back with no problem. Run release-1.0 did the same for release 1.0's layouts. The tables above that name run rebuild hold for release 1.0 and, where they concern the tile, for release 1.1 too, since run release-1.1 rebuilt the tile with identical sign-off figures. The pin map names the run given by ``HANDOFF_RUN``, whose default is release-1.1; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own.

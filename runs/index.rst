@@ -186,3 +186,23 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      -
      -
      -
+   * - `release-1.1 <release-1.1.rst>`_
+     - tile
+     - 6c68335
+     - release 1.0's tile rebuilt in one ``make signoff`` from an empty ``build/``, and ``signoff run --release`` (SIGNOFF PASS)
+     - +14.2
+     - 0.0
+     - +9.6
+     - 0
+     - 0 (router and sign-off)
+     - 7,783
+   * - `release-1.1 <release-1.1.rst>`_, `eco-1.1 <eco-1.1.rst>`_
+     - top
+     - 6c68335
+     - release 1.1's ECO on release 1.0's routed top in the same run, signed off in every mode, and ``signoff run --release`` (SIGNOFF PASS)
+     - +21.9
+     - 0.0
+     - +8.5
+     - 0
+     - 0 (router and sign-off)
+     - 2,707

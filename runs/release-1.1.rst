@@ -116,6 +116,8 @@ The run gave the layouts and figures of the runs before it:
 
 The hand-off's pin map of this run is ``runs/release-1.1-pins.png``, and the ECO top's drop maps are ``runs/release-1.1-top-ir-fail-storm.png`` and ``runs/release-1.1-top-ir-scan-shift.png``.
 
+After the release runs, ``signoff run signoff/fpc_top_eco.toml --record`` on the same layouts (SIGNOFF PASS, 31 passed; record not applicable in a recording run) wrote its 18 figures to ``runs/signoff.csv``, and the file came out byte-identical to the committed one, whose rows for the ECO's top had been written from the report of the third attempt below.
+
 A CI run of the same commit (``.ci/run`` in a clone with no locked limits beside it and an empty ``HOME``) passed all 15 steps in 16 minutes. Its lock items were not applicable there, as CI has no locked limits to compare with.
 
 Earlier attempts
@@ -131,6 +133,5 @@ Not covered
 -----------
 
 - ``make signoff`` passed once. The three attempts above did not pass in one run, for the reasons given; this run is the first clean one after the changes that they led to.
-- The rows of ``runs/signoff.csv`` for the ECO's top were written from the report of the third attempt and compared with this run's, not written by sign-off's record option.
 - The tile's hold buffers (1,674), and the top's port skew margin of 1.2 ps at SS, pass and stand among the README's open items.
 - The run used 8 threads for each flow stage. Another thread count can place and route differently.

@@ -8,9 +8,8 @@ SHELL := /bin/bash
 -include flow/scan_sim.mk
 -include flow/flat_timing.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
-.PHONY: help model-test cases eco-cases bench lint early-tile early-top signoff
+.PHONY: help model-test cases bench lint early-tile early-top signoff fourstate
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -18,20 +17,20 @@ help:
 	@echo "make top-place   top flow through detailed placement"
 	@echo "make signoff     every level to GDS, sign-off and the project's own checks"
 
-# Reference model, release 1.0's and the patched one of release 1.1
-model-test: eco-src
-	python3 -m pytest -q tests/test_model.py tests/test_model_eco.py
+# Reference model
+model-test:
+	python3 -m pytest -q tests/test_model.py tests/test_model_clear.py
 
 cases:
 	python3 model/gen_cases.py tests/cases
 
-# Release 1.1's cases patch, written again from the patched generator
-eco-cases:
-	bash scripts/eco_cases.sh
-
 # RTL lint
 lint:
 	verilator --lint-only -Wall --top-module fpc_top $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpc_top.json"))["files"]))')
+
+# Four-state simulation of the top's RTL
+fourstate:
+	bash scripts/fourstate.sh
 
 # Sign-off function checks
 bench:

@@ -24,6 +24,10 @@ OP_TEMPLATE = 1
 OP_TABLE_CLEAR = 2
 OP_STATUS_READ = 3
 OP_COUNTER_CLEAR = 4
+OP_SELECTIVE_CLEAR = 5
+
+# counters that each clear names, bit k for counter k
+ALL_COUNTERS = 0xFF
 
 # result word kinds, also used for the items a sweep word names
 KIND_RECORD = 0
@@ -74,6 +78,26 @@ def template_lane(index, enable, shape, threshold, width=0):
 
 def op_lane(op):
     return (op & 0xF) << 60
+
+
+def clear_lane(mask):
+    return OP_SELECTIVE_CLEAR << 60 | (mask & ALL_COUNTERS)
+
+
+def clear_mask(tuser, lanes):
+    """Counters that a beat clears, the union over its flagged op-4 and op-5 words."""
+    mask = 0
+    if not tuser >> 8 & 1:
+        return mask
+    for j in range(TILES):
+        if not tuser >> j & 1:
+            continue
+        op = lanes[j] >> 60 & 0xF
+        if op == OP_COUNTER_CLEAR:
+            mask |= ALL_COUNTERS
+        elif op == OP_SELECTIVE_CLEAR:
+            mask |= lanes[j] & ALL_COUNTERS
+    return mask
 
 
 def item_fields(item):
@@ -471,8 +495,10 @@ class Block:
             ops = [lanes[j] >> 60 & 0xF for j in range(TILES) if tuser >> j & 1]
             if OP_STATUS_READ in ops:
                 status = self.status_words()
-            if OP_COUNTER_CLEAR in ops:
-                self.counters = [0] * 8
+            cleared = clear_mask(tuser, lanes)
+            for k in range(8):
+                if cleared >> k & 1:
+                    self.counters[k] = 0
             for j in range(TILES):
                 if tuser >> j & 1:
                     self.tiles[j].configure(lanes[j])

@@ -8,11 +8,9 @@ SIGNOFF_VERDICTS="PASS OPEN PARTIAL"
 
 mkdir -p build/ci
 
-step eco-src make eco-src
-step model python3 -m pytest -q tests/test_model.py tests/test_model_eco.py
-step eco-cases bash scripts/eco_cases.sh --check
+step model python3 -m pytest -q tests/test_model.py tests/test_model_clear.py
 step clocking bash scripts/clocking_test.sh
-step fourstate make eco-fourstate
+step fourstate make fourstate
 
 # Run the function checks beside the flow, since both take minutes
 echo "=== function: started in the background, log build/ci/function.log"
@@ -20,10 +18,6 @@ function_start=$SECONDS
 ( signoff_step build/ci/function.log run signoff/fpc_top.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_function > /dev/null 2>&1; echo $? > build/ci/function.status ) &
 function_job=$!
-echo "=== eco-function: started in the background, log build/ci/eco_function.log"
-( signoff_step build/ci/eco_function.log run signoff/fpc_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/ci_eco_function > /dev/null 2>&1; echo $? > build/ci/eco_function.status ) &
-eco_function_job=$!
 
 step tile-lock signoff_step build/ci/tile_lock.log run signoff/fpc_tile.toml --only lock,design --out build/signoff/ci_tile_function
 step tile-flow make tile-place
@@ -31,15 +25,10 @@ step tile-early signoff_step build/ci/tile_early.log run signoff/fpc_tile.toml -
 step tile-floorplan make tile-check
 step top-synth make top-synth
 step top-early signoff_step build/ci/top_early.log run signoff/fpc_top.toml --early build/fpc_top/1_synth.v
-step eco-synth make eco-synth
-step eco-early signoff_step build/ci/eco_early.log run signoff/fpc_top_eco.toml --early build/fpc_top_eco/1_synth.v
 
 # Collect the function checks
 wait $function_job
 cat build/ci/function.log
 count_step function "$(cat build/ci/function.status 2>/dev/null || echo 1)" "$function_start"
-wait $eco_function_job
-cat build/ci/eco_function.log
-count_step eco-function "$(cat build/ci/eco_function.status 2>/dev/null || echo 1)" "$function_start"
 
 finish_steps ""

@@ -1,29 +1,13 @@
-# Release 1.1 reference model checks
+# Reference model checks of the counter clear by mask (op 5)
 
-import filecmp
-import importlib.util
-import subprocess
 import sys
 from pathlib import Path
 
-import pytest
 
-ROOT = Path(__file__).resolve().parent.parent
-ECO_SRC = ROOT / "build" / "eco" / "src"
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
+import fpc_model as fm  # noqa: E402
 
-def load_model():
-    # Load the patched model under a name of its own, so that release 1.0's stays importable.
-    path = ECO_SRC / "model" / "fpc_model.py"
-    if not path.exists():
-        pytest.fail(f"no patched model at {path.relative_to(ROOT)}, run make eco-src first")
-    spec = importlib.util.spec_from_file_location("fpc_model_eco", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
-fm = load_model()
 
 CLASS_WORD = fm.result_word(fm.KIND_RECORD, 2, 0, 0, 0, fm.OVERFLOW_ROW | fm.OVERFLOW_COLUMN,
                             0x7F, 1)
@@ -130,14 +114,3 @@ def test_op5_leaves_the_tiles_alone():
     assert tile.templates[0].enable and tile.templates[0].shape == fm.SINGLE
     assert [s.count for s in tile.singles if s is not None] == [1]
     assert block.beat(1, [fm.record_lane(1, 0x10, 0x20, 1)] + [0] * 7)[0] == []
-
-
-def test_cases_match_patched_generator(tmp_path):
-    print("writing the cases with the patched generator")
-    subprocess.run([sys.executable, str(ECO_SRC / "model" / "gen_cases.py"), "--root", str(ECO_SRC),
-                    "--out", str(tmp_path)], check=True, capture_output=True)
-    committed = ECO_SRC / "tests" / "cases"
-    written = sorted(p.name for p in tmp_path.glob("*.hex"))
-    assert written == sorted(p.name for p in committed.glob("*.hex"))
-    for name in written:
-        assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name

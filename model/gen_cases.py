@@ -30,6 +30,7 @@ OP_END = 0x0D
 OP_SCAN = 0x0E
 OP_HEADER = 0x0F
 OP_PHASE = 0x10
+OP_RATE = 0x11
 
 # m_result_tready patterns
 READY_ALWAYS = 0
@@ -51,6 +52,20 @@ TYPE_KEY = 2
 
 # cycles from a record's beat to its result word at an idle output
 RECORD_TO_PORT = 11
+
+# back-to-back crossings of one tile, each within the latency limit
+BURST_RECORDS = 6
+
+# one tile's words at the full input rate, a table clear every RATE_CLEAR_EVERY beats
+RATE_BEATS = 6000
+RATE_CLEAR_EVERY = 70
+
+# records that meet the sweep's word for a waiting shape, one a pass
+MEETING_PASSES = 12
+
+# rounds of crossings of fourteen block thresholds beside a waiting shape
+FLOOD_ROUNDS = 2
+FLOOD_TEMPLATES = 14
 
 
 def item_code(item):
@@ -107,7 +122,7 @@ class Case:
         self.keys.append({
             "tile": tile, "template": shape.template, "class": shape.shape,
             "items": list(shape.items), "optional": shape.optional, "release": release,
-            "dead": False, "record_only": record_only,
+            "dead": False, "record_only": record_only, "due": False,
         })
         return index
 
@@ -336,6 +351,20 @@ class Case:
     def measure(self, start):
         self.line(OP_MEASURE, 1 if start else 0)
 
+    def rate(self, start):
+        """Open or close a window in which every beat must be taken in its own cycle."""
+        self.line(OP_RATE, 1 if start else 0)
+
+    def due(self, tile, template):
+        """Hold the shapes that the last write of a template left to the sweep to two passes."""
+        found = 0
+        for (j, t, item), index in self.pending.items():
+            if j == tile and t == template:
+                self.keys[index]["due"] = True
+                found += 1
+        if not found:
+            raise ValueError(f"{self.name}: template {template} of tile {tile} left no shape to the sweep")
+
     def core_reset(self, hold, offset_ps, junk, config=False):
         """Reset with a junk beat, records or configuration words, offered until s_fail_tready falls."""
         data = 0
@@ -371,10 +400,11 @@ class Case:
         self.race_start = self.line(OP_RACE, guard << 8)
         self.race_count = 0
 
-    def race_record(self, tile, record, kind, offset, position=None, bystander=False):
+    def race_record(self, tile, record, kind, offset, position=None, bystander=False, meeting=False):
         """Record raced against the sweep. With a place in the pass, the path that reports is fixed.
 
-        A bystander counts its U cycle from the sweep's last stage on the item at that place.
+        A bystander counts its U cycle from the sweep's last stage on the item at that place. A
+        meeting record reaches C in that stage's cycle, in the first visit after the last beat.
         """
         self.race_count += 1
         if self.race_count > RACE_MAX:
@@ -383,9 +413,9 @@ class Case:
         words = {tile: fm.record_lane(bank, row, column, dq)}
         arg = (kind & 0xF) << 4 | (offset & 0xFF) << 8
         if position is not None:
-            arg |= 2 | (4 if bystander else 0) | (position & 0xFF) << 16
+            arg |= 2 | (4 if bystander else 0) | (8 if meeting else 0) | (position & 0xFF) << 16
         self.beat(1 << tile, self.lanes_for(words), op=OP_RACE_RECORD, arg=arg)
-        self.estimate += self.period if position is None else 2
+        self.estimate += self.period if position is None or meeting else 2
 
     def sweep_phase(self, lanes):
         """Name, for each tile, an item whose sweep word and place in the pass fix the sweep phase."""
@@ -431,6 +461,7 @@ class Case:
                 value |= (1 if key["optional"] else 0) << 123 | key["tile"] << 120
                 value |= key["template"] << 116 | key["class"] << 113 | key["release"] + 1 << 93
                 value |= item_code(key["items"][0]) << 57 | (1 if key["record_only"] else 0) << 20
+                value |= (1 if key["due"] else 0) << 19
                 if len(key["items"]) > 1:
                     value |= item_code(key["items"][1]) << 21
                 expect.write(f"{value:032x}\n")
@@ -578,8 +609,36 @@ def build_workload(entries):
         if not records:
             break
         case.records(records)
+
+    full_rate_words(case)
     case.end()
     return case
+
+
+def full_rate_words(case):
+    """Tile 0 gives 64 words in every 70 beats, which the output carries without a stall.
+
+    Lane 0 steps through the bins after each table clear, so that each of its first 64 records
+    reports a new bin. The other lanes repeat three addresses each and give no word.
+    """
+    case.table_clear(all_tiles())
+    disable_all(case)
+    case.template([0], 0, True, fm.BLOCK, 1)
+    pools = {j: [(j, 0x0700 + 0x10 * j + n, 0x070 + n) for n in range(3)] for j in range(1, fm.TILES)}
+    case.rate(True)
+    for beat in range(RATE_BEATS):
+        step = beat % RATE_CLEAR_EVERY
+        if step == RATE_CLEAR_EVERY - 1:
+            case.table_clear(all_tiles())
+            continue
+        region = step % fm.BINS
+        records = {0: (0, row_in_bin(region >> 3, 0x40 + step), column_in_bin(region & 7, 0x40 + step), 1)}
+        for j, pool in pools.items():
+            bank, row, column = pool[beat % len(pool)]
+            records[j] = (bank, row, column, 1 << j)
+        case.records(records)
+    case.rate(False)
+    case.drain()
 
 
 def build_latency(entries):
@@ -591,6 +650,14 @@ def build_latency(entries):
         case.drain()
         case.records({tile: last}, mark=(tile, shape))
         case.drain()
+
+    # bursts of six back-to-back crossings, one tile of each column
+    for tile in (0, 5):
+        case.template([tile], 0, True, fm.SINGLE, 1)
+        for k in range(BURST_RECORDS):
+            case.records({tile: (1, 0x0E00 + 0x10 * k, 0x0E0 + k, 1 << k)}, mark=(tile, fm.SINGLE))
+        case.drain()
+        case.table_clear([tile])
 
     # single bit at threshold 3
     case.template([0], 0, True, fm.SINGLE, 3)
@@ -1359,8 +1426,112 @@ def build_sweep(entries):
     case.drain()
 
     empty_bins(case)
+    bins_after_write(case, entries)
+    sweep_beside_records(case, entries)
+    sweep_beside_flood(case, entries)
     case.end()
     return case
+
+
+def fill_tile(case, tile, entries):
+    """Fill the row, column and single-bit tables of one tile and put a fail in every bin.
+
+    Rows sit in bank 1, columns in bank 2 and single-bit entries in bank 3, each address once, so
+    that no record promotes another table's entry. Records in bank 4 then fill the empty bins.
+    """
+    for e in range(entries):
+        for step in range(2):
+            case.records({tile: (1, 0x0100 + e, 0x100 + 2 * e + step, 1 << e)})
+    for e in range(entries):
+        for step in range(2):
+            case.records({tile: (2, 0x0200 + 2 * e + step, 0x200 + e, 1 << e)})
+    for e in range(entries):
+        case.records({tile: (3, 0x0300 + e, 0x300 + e, 1 << e)})
+    for region in range(fm.BINS):
+        if case.block.tiles[tile].bins[region].count == 0:
+            row = row_in_bin(region >> 3, 0x400 + region)
+            case.records({tile: (4, row, column_in_bin(region & 7, 0x100 + region), 1)})
+    case.drain()
+
+
+def bins_after_write(case, entries):
+    """One block template written over 64 bins that hold fails, each reported within two passes."""
+    tile = 0
+    case.table_clear([tile])
+    disable_all(case, [tile])
+    fill_tile(case, tile, entries)
+    case.template([tile], 0, True, fm.BLOCK, 1)
+    case.due(tile, 0)
+    case.settle()
+
+
+def sweep_beside_records(case, entries):
+    """Record words in the cycles of the sweep's word for a waiting shape must not hold it back.
+
+    Single-bit entry 0 of tile 0 holds count 3 in bin 0, which template 15 reports, so that the
+    sweep word of bin 0 gives the sweep's phase. The write of template 14 then leaves entry 0 to
+    the sweep. Each record counts a fresh bin in bank 6, which template 15 reports, and its word
+    meets the sweep's last stage on entry 0, one record every pass.
+    """
+    tile = 0
+    case.table_clear([tile])
+    disable_all(case, [tile])
+    for step in range(3):
+        case.records({tile: (5, row_in_bin(0, 0x0123), column_in_bin(0, 0x045), 1 << step)})
+    case.drain()
+    case.template([tile], 15, True, fm.BLOCK, 1)
+    case.settle()
+    case.sweep_phase({tile: fm.record_lane(0, 0, 0, fm.KIND_BIN << 8 | 3 * entries)})
+
+    # block templates above every count, then the waiting shape
+    case.keys_for(1 << tile)
+    for index in range(FLOOD_TEMPLATES):
+        case.template([tile], index, True, fm.BLOCK, 4 + index)
+    case.template([tile], 14, True, fm.SINGLE, 3)
+    case.due(tile, 14)
+
+    # one record a pass, aimed at the sweep's word for entry 0
+    for number in range(MEETING_PASSES):
+        region = 1 + number
+        record = (6, row_in_bin(region >> 3, 0x600 + region), column_in_bin(region & 7, 0x60 + region), 1)
+        case.race(guard=1)
+        case.race_record(tile, record, fm.KIND_BIN, 0, position=0, meeting=True)
+    case.settle()
+    case.keys_for(0)
+
+
+def sweep_beside_flood(case, entries):
+    """A flood of record words in one tile must not hold back the sweep's word for a waiting shape.
+
+    Records in bank 1, each at a new address, bring every other bin to count 3 and fill the
+    single-bit list. The flood then counts the 64 bins in bank 2 in turn, so that every record
+    crosses one of the fourteen block thresholds, and each round raises them above every count.
+    """
+    tile = 0
+    case.table_clear([tile])
+    disable_all(case, [tile])
+    for step in range(3):
+        case.records({tile: (5, row_in_bin(0, 0x0123), column_in_bin(0, 0x045), 1 << step)})
+    for region in range(1, fm.BINS):
+        for step in range(3):
+            serial = 3 * region + step
+            row = row_in_bin(region >> 3, 0x800 + serial)
+            case.records({tile: (1, row, column_in_bin(region & 7, serial), 1)})
+    case.drain()
+    case.keys_for(1 << tile)
+    for index in range(FLOOD_TEMPLATES):
+        case.template([tile], index, True, fm.BLOCK, 4 + index)
+    case.template([tile], 14, True, fm.SINGLE, 3)
+    case.due(tile, 14)
+    for number in range(FLOOD_ROUNDS):
+        for step in range(FLOOD_TEMPLATES):
+            for region in range(fm.BINS):
+                case.records({tile: (2, row_in_bin(region >> 3, 0x0C00), column_in_bin(region & 7, 0x0C0), 1)})
+        base = 4 + FLOOD_TEMPLATES * (number + 1)
+        for index in range(FLOOD_TEMPLATES):
+            case.template([tile], index, True, fm.BLOCK, base + index)
+    case.settle()
+    case.keys_for(0)
 
 
 def empty_bins(case):

@@ -24,7 +24,7 @@ tile-clock-report: $(TILE_DIR)/6_final.odb
 	done
 
 # Port-register skew and clock slew of the routed top, one session a corner
-# TOP_CLOCK_STAGE names another routed stage with its SPEF, such as 5_route before the ECO.
+# TOP_CLOCK_STAGE names another routed stage with its SPEF, such as 5_route before the timing ECO.
 TOP_CLOCK_STAGE ?= 6_final
 top-clock-report: $(TOP_DIR)/$(TOP_CLOCK_STAGE).odb
 	@for corner in SS TT FF; do \

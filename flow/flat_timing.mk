@@ -1,7 +1,7 @@
 # Flat timing across the hierarchy
 
 STA ?= sta
-FLAT_TOP_DIR ?= build/signoff/fpc_top_eco
+FLAT_TOP_DIR ?= build/signoff/fpc_top
 FLAT_BLOCK_DIR ?= build/signoff/fpc_tile
 FLAT_OUT ?= build/flat
 

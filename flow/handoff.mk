@@ -1,12 +1,12 @@
 # Hand-off views
 
-# Release 1.1: release 1.0's tile and the top with the selective counter clear
+# Final layouts and sign-off runs of both levels
 TILE_DIR ?= build/fpc_tile
-HANDOFF_TOP_DIR ?= build/fpc_top_eco
+HANDOFF_TOP_DIR ?= build/fpc_top
 TILE_SIGNOFF_DIR ?= build/signoff/fpc_tile
-TOP_SIGNOFF_DIR ?= build/signoff/fpc_top_eco
+TOP_SIGNOFF_DIR ?= build/signoff/fpc_top
 TILE_SHIFT_SIGNOFF_DIR ?= build/signoff/fpc_tile_shift
-TOP_SHIFT_SIGNOFF_DIR ?= build/signoff/fpc_top_eco_shift
+TOP_SHIFT_SIGNOFF_DIR ?= build/signoff/fpc_top_shift
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 2
 PYTHON ?= python3
@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 STA ?= sta
 
 # The release whose layout the pin map shows, which names its picture
-HANDOFF_RUN ?= release-1.1
+HANDOFF_RUN ?= release-1.2
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func capture shift

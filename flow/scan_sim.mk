@@ -5,8 +5,7 @@ SCAN_SIM_DIR ?= build/scansim
 # Netlists: the signed-off ones when they exist, else the latest database
 SCAN_SIM_TILE ?= $(firstword $(wildcard build/signoff/fpc_tile/layout/final.v build/fpc_tile/6_final.odb \
   build/fpc_tile/5_route.odb build/fpc_tile/4_cts.odb build/fpc_tile/3_place.odb))
-SCAN_SIM_TOP ?= $(firstword $(wildcard build/signoff/fpc_top_eco/layout/final.v build/fpc_top_eco/6_final.odb \
-  build/signoff/fpc_top/layout/final.v build/fpc_top/6_final.odb \
+SCAN_SIM_TOP ?= $(firstword $(wildcard build/signoff/fpc_top/layout/final.v build/fpc_top/6_final.odb \
   build/fpc_top/5_route.odb build/fpc_top/4_cts.odb build/fpc_top/3_place.odb build/fpc_top/1_synth.v))
 SCAN_SIM_SEED ?= 1
 

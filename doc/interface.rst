@@ -250,7 +250,7 @@ Each tile processes its records one at a time in stream order, and the outcome i
 
 1. Row. If a valid row entry holds (b, r), its count is incremented and d is ORed into its mask. Otherwise, if a single-bit entry holds bank b and row r with a column other than c, and the row table has a free entry, that single-bit entry is promoted: a new row entry (b, r) is allocated with the single-bit entry's count plus one and its mask ORed with d, and the single-bit entry is cleared.
 2. Column. The same, with the column table and (b, c).
-3. Single bit. If neither step 1 nor step 2 counted the record, and a single-bit entry holds (b, r, c), that entry is counted. If nothing has counted the record yet, a new single-bit entry (b, r, c) is allocated with count 1 and mask d.
+3. Single bit. If neither step 1 nor step 2 counted the record (a promotion counts it), and a single-bit entry holds (b, r, c), that entry is counted. If nothing has counted the record yet, a new single-bit entry (b, r, c) is allocated with count 1 and mask d.
 4. Bin. The record's bin is incremented unless its row entry already held, before this record, a count at or above the threshold of an enabled row template, or its column entry did so for an enabled column template. A row or column entry allocated by this record's promotion does not stop the bin.
 
 A new entry always takes the free entry of lowest index. When several single-bit entries could be promoted in one step (possible only after a table was full), the one of lowest index is promoted. A promotion that finds its row or column table full is a miss of that table, and the single-bit entry stays. A single-bit allocation that finds the list full is a miss of the list. A miss changes nothing else. No entry is ever evicted.
@@ -266,11 +266,11 @@ After each record, the tile tests every enabled template on the items that the r
 
 * Its condition on the item is true after the record.
 * The item's reported bit for t is clear.
-* For cross, sense amplifier and decoder open, at least one partner of the item holds the condition. A partner counted by the same record counts with its new values. Any other partner counts by its stored condition bit, which is current except after a write of that template, until the sweep has visited the partner.
+* For cross, sense amplifier and decoder open, at least one partner of the item holds the condition. A partner counted by the same record counts with its new values. Any other partner counts by its stored condition bit, which is current except after a write of that template, until the sweep has visited the partner or a record has counted it.
 
 Partners are the column entries of the same bank for a row entry (cross), the row entries of the same bank for a column entry (cross), the column entry of the same bank whose column differs only in bit 0 (sense amplifier), and the row entries of the same bank whose rows differ in exactly one bit (decoder open).
 
-When t fires, the item's reported bit for t is set. For a two-entry shape, the reported bit for t is also set on every partner that meets the condition. So every single shape is reported once for each template, and a two-entry shape is reported once for each entry that completes it.
+When t fires, the item's reported bit for t is set. For a two-entry shape, the reported bit for t is also set on every partner whose stored condition bit for t is set. So every single shape is reported once for each template, and a two-entry shape is reported once for each entry that completes it.
 
 A record that fires at least one template, or that makes the first miss of a table since the last clear or reset, gives exactly one result word. A record gives no other word.
 
@@ -281,9 +281,9 @@ The background sweep
 
 The sweep visits the single-bit entries, row entries, column entries and bins in turn, one item a cycle, ``3*ENTRIES + 64`` cycles a pass, and runs all the time. On each valid item it recomputes the condition bits from the current templates and fires every template whose condition is true, whose reported bit is clear and, for a two-entry shape, that has a partner whose stored condition bit is set. When any template fires, it gives one sweep word.
 
-The sweep never reports a shape that the record path has reported, and the record path never reports one that the sweep has reported. Where both would report one shape in the same cycle, the record path reports it. The sweep drops its item, without any effect, when a record counts, allocates or clears that item or a configuration word takes effect while the sweep is working on it, or when the record path gives a result word in the cycle in which the sweep would give its own. A dropped item is visited again in the next pass. The sweep pauses while the result queue is nearly full.
+The sweep never reports a shape that the record path has reported, and the record path never reports one that the sweep has reported. Where both would report one shape in the same cycle, the record path reports it. In a cycle in which the record path fires a two-entry template on a partner of the sweep's item, the sweep leaves that template on the item to the record path or to its next visit. The sweep drops its item, without any effect, when a record counts, allocates or clears that item or a configuration word takes effect while the sweep is working on it. A dropped item is visited again in the next pass. A record word never makes the sweep drop its item, because a record word and a sweep word of the same cycle both enter the tile's result queue, the record word first. The sweep reads no new item while the result queue is nearly full (``rec_hold``), and the items that it has read still give their words.
 
-A shape that only a template write makes true is therefore reported by the sweep within two passes (224 cycles at 16 entries) of the write, unless a record reports it first. You should not rely on the order of sweep words against record words.
+A shape that only a template write makes true is therefore reported by the sweep within two passes (224 cycles at 16 entries) of the write, unless a record reports it first, while ``m_result_tready`` is high and no other tile's or status words wait for the output. You should not rely on the order of sweep words against record words.
 
 Result word
 -----------
@@ -364,9 +364,9 @@ The block takes a record for every tile in every cycle while ``s_fail_tready`` i
 * Two status reads are waiting.
 * Any part of the block is in reset, and until every tile has left reset.
 
-A record that crosses a threshold gives its result at ``m_result_tdata`` 11 cycles after its beat is taken, when the output is free and ``m_result_tready`` is high. The limit is 12 cycles.
+A record that crosses a threshold has its result taken from ``m_result_tdata`` at the 11th rising edge of ``clk_core`` after the one that takes its beat, when the output is free and ``m_result_tready`` is high. The limit is 12, counted the same way. This holds for every record of a burst in one tile as well, because a tile can send a word in every cycle.
 
-When ``m_result_tready`` is low, results wait in the tiles' result queues and the top's buffers. Each tile's queue has 16 entries. ``s_fail_tready`` falls early enough that no result is ever lost, whatever the pattern of ``m_result_tready``.
+When ``m_result_tready`` is low, results wait in the tiles' result queues and the top's buffers. Each tile's queue has 16 entries, and the top holds six words for each tile. ``s_fail_tready`` falls early enough that no result is ever lost, whatever the pattern of ``m_result_tready``.
 
 Reset
 -----

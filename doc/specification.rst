@@ -54,21 +54,21 @@ The record path inside a tile has six stages.
 
 Each entry has its own counter, so the select, increment and write-back of one entry sit in one cycle with no multiplexer in the loop, and the next record that hits the entry sees the new count. A configuration word that takes effect at C leaves every record ahead of it classified under the old settings.
 
-The background sweep runs beside the record path in a three-stage pipeline of its own. It visits every entry and bin, one a cycle, and recomputes condition bits. Its last stage tests and sets reported bits in the same cycle as C, and C wins a tie. The sweep drops an item that the record path touched while the sweep held it, so it never undoes a newer update.
+The background sweep runs beside the record path in a three-stage pipeline of its own. It visits every entry and bin, one a cycle, and recomputes condition bits. Its last stage tests and sets reported bits in the same cycle as C, and C wins a tie. The sweep drops an item that the record path touched while the sweep held it, so it never undoes a newer update. Its word has a register of its own beside C and a write port of its own into the result queue, after the record word of the same cycle, so a record word never takes the sweep's place. A two-entry template that C fires on a partner of the sweep's item in the same cycle is left to C, because C may mark the item as that partner.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A record that crosses a threshold passes eleven registers on its way to the output: the input register, the row's spine register, I, M, U, E, C, Q, the result spine register, the merge buffer and the output register. Its result therefore leaves 11 cycles after its beat is taken, within the limit of 12, when the output is free. The evaluate stage was split from classify so that the condition test and the write-back of the reported bits each fit in one cycle.
+A record that crosses a threshold passes eleven registers on its way to the output: the input register, the row's spine register, I, M, U, E, C, Q, the result spine register, the merge buffer and the output register. Its result is therefore taken at the 11th rising edge after the one that takes its beat, within the limit of 12, when the output is free. A tile can send a word in every cycle (see Result flow control), so every record of a burst in one tile has the same latency. The evaluate stage was split from classify so that the condition test and the write-back of the reported bits each fit in one cycle.
 
 Every tile takes a record in every cycle while ``s_fail_tready`` is high, so the block sustains eight records a cycle, which is 7.2 G records/s at 900 MHz.
 
 Result flow control
 ~~~~~~~~~~~~~~~~~~~
 
-A registered ready signal cannot cross the spine, because a word would be lost or repeated whenever ``m_result_tready`` changes while words are in flight. The result port of each tile therefore runs on credits. The merge holds a buffer of two words for each tile and returns one ``res_credit`` pulse for each word that it pops. A tile starts with two credits after reset, spends one for each word it sends and sends only while it holds one, so a buffer can never overflow.
+A registered ready signal cannot cross the spine, because a word would be lost or repeated whenever ``m_result_tready`` changes while words are in flight. The result port of each tile therefore runs on credits. The merge holds a buffer of six words for each tile and returns one ``res_credit`` pulse for each word that it pops. A tile starts with six credits after reset, spends one for each word it sends and sends only while it holds one, so a buffer can never overflow. The credit loop is six cycles long. A word sent in cycle t passes the tile's result register, the row's result spine register and the merge buffer, the merge pops it in cycle t+3 when the output is free, and the merge's and the tile's credit registers return the credit in time to be spent in cycle t+6. Six credits therefore let a tile send a word in every cycle while the merge pops its words.
 
-A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 11 free entries. After ``rec_hold`` rises, at most nine more records can still produce a result: seven are between the top's input register and C (input register, spine register, I, M, U, E, C), and two more beats are taken before the registered ``s_fail_tready`` falls. The remaining two entries are margin. Each record gives at most one word. The sweep pauses while ``rec_hold`` is high, so it adds no word then.
+A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 14 free entries. A record word and a sweep word can enter the queue in the same cycle, so at least 12 entries are free when ``rec_hold`` rises. After that, at most nine more records can still produce a word: seven are between the top's input register and C (input register, spine register, I, M, U, E, C), and two more beats are taken before the registered ``s_fail_tready`` falls. Each record gives at most one word. The sweep reads no new item while ``rec_hold`` is high, and the three items that it has read (in its second and third stages and its word register) give at most one word each. Nine and three words fill the twelve free entries.
 
 Tile tables and sizing
 ----------------------

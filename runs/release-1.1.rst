@@ -72,7 +72,7 @@ Against the earlier runs
 
 The run gave the layouts and figures of the runs before it:
 
-- The tile's ECO stage printed the lines of run ``release-1.0`` (hold WNS 10.0 ps after repair, 205 new or resized cells), and the top's two ECO rounds did too (318 new or resized cells, then nothing changed). Sign-off gave the tile setup +14.2 ps and hold +9.6 ps, and release 1.0's top +21.9 ps and +8.5 ps, with 6,956 excepted endpoints as in run ``func-case-analysis``; every row of ``runs/signoff.csv`` for both levels agrees with the reports.
+- The tile's ECO stage printed the lines of run ``release-1.0`` (hold WNS 10.0 ps after repair, 205 new or resized cells), and the top's two ECO rounds did too (318 new or resized cells, then nothing changed). Sign-off gave the tile setup +14.2 ps and hold +9.6 ps, and release 1.0's top +21.9 ps and +8.5 ps, with 6,956 excepted endpoints as in run ``func-case-analysis``. The tile's rows of ``runs/signoff.csv`` for hold slack, cell area and power were not written by this run and are those of run ``tile-clock`` (+4.6 ps, 7,773.46 um2, 15.08 mW), not this run's (+9.6 ps, 7,783.1 um2, 15.09 mW).
 - The ECO stage added 170 cells, removed 36, resized and moved none, and sign-off counted 402 nets routed again. The clear lines' report gave the figures of ``runs/eco-1.1.rst`` to the last digit, and ``make eco-image`` on this run's top drew ``runs/release-1.1-eco.png`` again byte for byte.
 - Every row of ``runs/signoff.csv`` for the ECO's top agrees with this run's report to the digits recorded: setup +21.9 ps, hold +8.5 ps, 8,896 cells synthesized, 6,954 excepted endpoints, 128.07 mW.
 - The tile's drop maps in the hand-off are byte-identical to ``runs/rebuild-tile-ir-fail-storm.png`` and ``runs/rebuild-tile-ir-scan-shift.png``.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work, rows FS-18 to FS-21 while building release 1.1.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work, rows FS-18 to FS-21 while building release 1.1 and rows FS-22 and FS-23 at the ports of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
    * - DR-06
      - A registered ready across the spine repeats or loses words when ``m_result_tready`` changes.
      - high
-     - Credit flow between the tiles and the merge, two words of buffer for each tile.
+     - Credit flow between the tiles and the merge, six words of buffer for each tile (FS-22).
      - bench run ``stalls``: random, burst and held-low stalls with every tile reporting
    * - DR-07
      - Every record incremented its bin, so one failing line also showed as blocks.
@@ -228,6 +228,16 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - medium
      - The bench's ``test_reset`` run holds a core reset through idle test cycles with ``scan_en`` low, and checks that ``s_fail_tready`` stays high, since no tap may pulse.
      - sign-off mutants of release 1.1: control 20 of 20 caught, the mutant included
+   * - FS-22
+     - The credit loop of a tile's result port is six cycles long, and a tile held two credits, so it sent at most two words in six cycles whatever the output did. Six records of one tile back to back gave their words 11, 11, 15, 15, 19 and 19 cycles after their beats, 6,000 beats in which one tile gave 64 words in every 70 took 16,445 cycles, and the 64 sweep words of one tile's bins came up to 280 cycles after their template write.
+     - high
+     - Six credits for each tile and six words of merge buffer for each, so a tile can send a word in every cycle while the merge pops its words.
+     - bench run ``latency``: bursts of six crossings in tiles 0 and 5, each word 11 cycles after its beat. Run ``workload``: the 6,000 beats taken in 6,000 cycles. Run ``sweep``: the 64 bins within two passes of their write
+   * - FS-23
+     - The sweep dropped its item whenever the record path gave a word in the cycle of the sweep's word, or ``rec_hold`` was high, and visited it again a pass later. One record word a pass at that cycle kept a shape that only a template write had made true unreported for 1,379 cycles, and a flood of record words for 5,441 cycles.
+     - high
+     - The sweep's word has its own register and queue write port, after the record word of the same cycle. A two-entry template that C fires on a partner of the sweep's item in the same cycle is left to C. ``rec_hold`` rises at 14 free entries, since two words can enter in a cycle and three sweep items are in flight.
+     - bench run ``sweep``: the waiting shape within two passes of its write, beside one record word a pass on the sweep's cycle (117 cycles) and beside a flood of record words (92 cycles)
 
 Release 1.1
 -----------

@@ -27,8 +27,9 @@ die_center = (core.yMin() + core.yMax()) // 2
 instances = list(block.getInsts())
 
 
-def members_of(prefixes):
-    members = [inst for inst in instances if inst.getName().startswith(tuple(prefixes))]
+def members_of(prefixes, excluded=()):
+    members = [inst for inst in instances if inst.getName().startswith(tuple(prefixes))
+               and not any(part in inst.getName() for part in excluded)]
     if not members:
         raise SystemExit(f"spine: no instance under {prefixes}")
     return members
@@ -101,9 +102,12 @@ def spine_box_between(low, high):
 # The registers fill each region to 20 to 30%, which leaves room for their
 # logic and for the nets that pass through the spine. Each region is one rectangle, because the global placer takes a
 # region as its bounding box.
+# The merge's six words for each tile stay out of its region. Their 2,928
+# flops would fill it to about 60%, and they are placed best between their
+# row's result registers and the merge.
 regions = [
     ("ingress", ["u_ingress."], spine_box_between(core.yMin(), row_south[0] + um(20))),
-    ("merge", ["u_result_merge."], spine_box_between(core.yMax() - um(50), core.yMax())),
+    ("merge", ["u_result_merge."], spine_box_between(core.yMax() - um(50), core.yMax()), [".g_entry["]),
     ("status", ["u_status."], spine_box_between(row_center[3] - um(64), row_center[3] - um(14))),
     ("test_clock", ["u_test_clock_ctrl."], spine_box_between(die_center + um(3), die_center + um(7))),
 ]
@@ -112,12 +116,12 @@ for row in range(4):
                     spine_box_between(row_center[row] - um(6), row_center[row] + um(6))))
 
 # Create a region and a group for each
-for name, prefixes, box in regions:
+for name, prefixes, box, *excluded in regions:
     region = odb.dbRegion.create(block, name)
     region.setRegionType("INCLUSIVE")
     odb.dbBox.create(region, *box)
     group = odb.dbGroup.create(region, name)
-    members = members_of(prefixes)
+    members = members_of(prefixes, *excluded)
     for inst in members:
         group.addInst(inst)
     print(f"spine: {name:<11} {len(members):5d} instances in "

@@ -238,7 +238,7 @@ The channels between the tiles of a column are 8 um, within the limit of 10 um. 
 Tile
 ~~~~
 
-Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The core is the scan netlist's cell area times 1.18, divided by 0.57, at an aspect of about 1:1.6. The growth of 1.18 was measured on the tile with its clock gate copies: port buffers and repair before the tree add 7%, the gate copies 5%, the tree 3% and hold repair 2%. The routed tile must use 56% to 57% of its core.
+Cell area grows from the scan netlist to the routed tile by 8 to 24% on this kit (repair, clock tree and taps). The core is the scan netlist's cell area times 1.155, divided by 0.57, at an aspect of about 1:1.6. The routed tile, with its clock gate copies, repair, tree and hold buffers, holds about 1.147 times the scan netlist's cell area, and the factor of 1.155 puts it between 56% and 57% of the core. The routed tile must use 56% to 57% of its core.
 
 The placement density is 0.55, just above the utilization at placement, so that the cells spread over the whole core. At 0.62 the placer left the lower left of the bus strip empty, far from the spine-side pins, while the rest of the core ran above 57%.
 

@@ -5,7 +5,7 @@ TILE_CLOCK_PS = 1111
 
 # Outline
 TILE_UTILIZATION = 0.57
-TILE_GROWTH = 1.18
+TILE_GROWTH = 1.155
 TILE_ASPECT = 1.6
 
 # Pins and bus strip

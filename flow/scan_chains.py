@@ -7,12 +7,23 @@ def location(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-# Find the flops whose data input comes straight from an asynchronous port
+# Step back from a net through the buffer that drives it
+def buffer_input(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
+            return iterm.getInst().findITerm("A").getNet()
+    return None
+
+
+# Find the flops whose data input comes from an asynchronous port, straight or through buffers
+# Global placement's timing repair can buffer a port net.
 def first_stages(flops, ports):
     found = set()
     for inst in flops:
         net = inst.findITerm("D").getNet()
-        if net is not None and any(bterm.getName() in ports for bterm in net.getBTerms()):
+        while net is not None and not any(bterm.getName() in ports for bterm in net.getBTerms()):
+            net = buffer_input(net)
+        if net is not None:
             found.add(inst.getName())
     return found
 

@@ -29,7 +29,7 @@ instances = list(block.getInsts())
 
 def members_of(prefixes, excluded=()):
     members = [inst for inst in instances if inst.getName().startswith(tuple(prefixes))
-               and not any(part in inst.getName() for part in excluded)]
+               and not any(part in inst.getName().replace("\\", "") for part in excluded)]
     if not members:
         raise SystemExit(f"spine: no instance under {prefixes}")
     return members

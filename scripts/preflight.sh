@@ -105,7 +105,6 @@ tool vvp "four-state simulation" vvp -V
 tool python3 "scripts and stage hashes" python3 --version
 [[ $python == python3 ]] || tool "$python" "PYTHON of make" "$python" --version
 tool signoff "sign-off of every level" signoff help
-tool patch "ECO source copies" patch --version
 for name in awk sed grep cmp tee flock column; do
   tool "$name" "shell steps"
 done

@@ -237,7 +237,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - The sweep dropped its item whenever the record path gave a word in the cycle of the sweep's word, or ``rec_hold`` was high, and visited it again a pass later. One record word a pass at that cycle kept a shape that only a template write had made true unreported for 1,379 cycles, and a flood of record words for 5,441 cycles.
      - high
      - The sweep's word has its own register and queue write port, after the record word of the same cycle. A two-entry template that C fires on a partner of the sweep's item in the same cycle is left to C. ``rec_hold`` rises at 14 free entries, since two words can enter in a cycle and three sweep items are in flight.
-     - bench run ``sweep``: the waiting shape within two passes of its write, beside one record word a pass on the sweep's cycle (117 cycles) and beside a flood of record words (92 cycles)
+     - bench run ``sweep``: the waiting shape within two passes of its write, beside one record word a pass on the sweep's cycle (117 cycles) and beside a flood of record words (92 cycles). Run ``stalls``: in each tile in turn, a flood of record words beside the sweep's words for 64 bins while the queue holds words, so that the sweep's word is written at every queue entry
 
 Release 1.1
 -----------

@@ -67,6 +67,14 @@ MEETING_PASSES = 12
 FLOOD_ROUNDS = 2
 FLOOD_TEMPLATES = 14
 
+# record words beside sweep words in every tile, templates 0 to 6 for records, 7 to stop the
+# bins and 8 to 15 for the sweep
+PAIR_ROWS = 16
+PAIR_THRESHOLDS = 7
+PAIR_STOP = 7
+PAIR_SWEEPS = 8
+PAIR_ROUNDS = 4
+
 
 def item_code(item):
     kind, bank, row, column = fm.item_fields(item)
@@ -2233,8 +2241,54 @@ def build_stalls(entries, seed):
     case.settle()
     case.keys_for(0)
     case.ready(READY_ALWAYS)
+    record_and_sweep_words(case)
     case.end()
     return case
+
+
+def record_and_sweep_words(case):
+    """Record words and sweep words of the same cycle enter every queue while it holds words.
+
+    Each tile holds 16 row entries in bank 1 and one fail in every bin. A row template at a
+    threshold of 1 stops the bins, so the flood that follows counts only row entries and each
+    record crosses one of seven row thresholds. Each of eight block templates written during
+    the flood leaves all 64 bins to the sweep. The tiles flood one at a time, because a tile
+    alone has the output to itself, so its records and its sweep run together between the
+    stalls of rec_hold. The random m_result_tready moves the write pointer, so that the sweep's
+    word lands at every entry of every queue.
+    """
+    tiles = all_tiles()
+    case.table_clear(tiles)
+    disable_all(case)
+
+    # four fails in each row entry, one in each bin
+    rows = {j: [row_in_bin(e >> 1, 0x200 + 0x20 * j + e) for e in range(PAIR_ROWS)] for j in tiles}
+    for e in range(PAIR_ROWS):
+        for k in range(4):
+            case.records({j: (1, rows[j][e], column_in_bin(4 * (e & 1) + k, 0x40 + 0x10 * j + e), 1 << k)
+                          for j in tiles})
+    case.drain()
+    case.template(tiles, PAIR_STOP, True, fm.ROW, 1)
+    case.settle()
+
+    # flood one tile at a time, a block template for the sweep every few rounds
+    level = case.block.tiles[0].rows[0].count
+    case.keys_for(0xFF)
+    case.ready(READY_RANDOM, high=85)
+    for j in tiles:
+        rounds = 0
+        for sweep in range(PAIR_SWEEPS):
+            case.template([j], PAIR_STOP + 1 + sweep, True, fm.BLOCK, 1)
+            for _ in range(PAIR_ROUNDS):
+                if rounds % PAIR_THRESHOLDS == 0:
+                    for index in range(PAIR_THRESHOLDS):
+                        case.template([j], index, True, fm.ROW, level + rounds + 1 + index)
+                for e in range(PAIR_ROWS):
+                    case.records({j: (1, rows[j][e], 0x300 + e, 1 << e)})
+                rounds += 1
+    case.settle()
+    case.keys_for(0)
+    case.ready(READY_ALWAYS)
 
 
 def traffic_beat(case, rng, pool):

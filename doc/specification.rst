@@ -68,6 +68,8 @@ Result flow control
 
 A registered ready signal cannot cross the spine, because a word would be lost or repeated whenever ``m_result_tready`` changes while words are in flight. The result port of each tile therefore runs on credits. The merge holds a buffer of six words for each tile and returns one ``res_credit`` pulse for each word that it pops. A tile starts with six credits after reset, spends one for each word it sends and sends only while it holds one, so a buffer can never overflow. The credit loop is six cycles long. A word sent in cycle t passes the tile's result register, the row's result spine register and the merge buffer, the merge pops it in cycle t+3 when the output is free, and the merge's and the tile's credit registers return the credit in time to be spent in cycle t+6. Six credits therefore let a tile send a word in every cycle while the merge pops its words.
 
+``m_result_tready`` arrives 445 ps into the cycle, too late to pass the merge's arbitration, pointers and credits. It therefore reaches only the output register and a skid register beside it. The merge pops a word whenever the skid register is empty, and a word popped in a cycle in which the output register holds a word that is not taken waits in the skid register. A status word is popped only while the output register is empty, so it never waits in the skid register, and a status read waits until its last word is on ``m_result_tdata``, as the interface requires.
+
 A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 14 free entries. A record word and a sweep word can enter the queue in the same cycle, so at least 12 entries are free when ``rec_hold`` rises. After that, at most nine more records can still produce a word: seven are between the top's input register and C (input register, spine register, I, M, U, E, C), and two more beats are taken before the registered ``s_fail_tready`` falls. Each record gives at most one word. The sweep reads no new item while ``rec_hold`` is high, and the three items that it has read (in its second and third stages and its word register) give at most one word each. Nine and three words fill the twelve free entries.
 
 Tile tables and sizing
@@ -111,9 +113,9 @@ Tile tables and sizing
      - 264
      - 264
 
-With the pipeline and control flops, the synthesized tile holds 8,758 flops and about 42,500 cells at 16 entries, against 54,091 cells at 24 entries. The plan's estimate of 26,000 cells left out the condition and reported bits, which with their set, clear and read logic make up most of the difference. The tile's ceiling is 52,000 cells.
+With the pipeline and control flops, the synthesized tile holds 8,990 flops and about 45,600 cells at 16 entries, where an early synthesis at 24 entries gave 54,091 cells. The plan's estimate of 26,000 cells left out the condition and reported bits, which with their set, clear and read logic make up most of the difference. The tile's ceiling is 52,000 cells.
 
-The top synthesizes to 8,702 cells, 3,431 of them flops, against the plan's estimate of 15,000 and the ceiling of 30,000. Its flops are the ingress lane registers and flags (524), the spine rows' record and result stages (1,024), the result merge's per-tile entries and output register (1,090), the shape counters with their two snapshot buffers (775), and the test clock controller and reset synchronizer (18). Nearly all of them hold words in flight, which need at most a multiplexer or an enable each, so the top has about 1.5 logic cells for every flop against about 4 in the tile, whose tables are searched and updated every cycle. An estimate of 15,000 cells for this many flops would mean about 3.4 logic cells for each, near the tile's ratio. Release 1.1's selective counter clear adds 194 cells in synthesis (8,896, the tiles not counted).
+The top synthesizes to 13,798 cells, 5,422 of them flops, against the plan's estimate of 15,000 and the ceiling of 30,000. Its flops are the ingress lane registers and flags (523), the spine rows' record and result stages (1,024), the result merge's six words for each tile and its output register (3,082), the shape counters with their two snapshot buffers (775), and the test clock controller and reset synchronizer (18). Nearly all of them hold words in flight, which need at most a multiplexer or an enable each, so the top has about 1.5 logic cells for every flop against about 4 in the tile, whose tables are searched and updated every cycle.
 
 Clocks
 ------
@@ -178,7 +180,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about 8,758 / 8, or 1,095 flops each, and they set the shift time. The top holds about 3,430 flops, of which the test clock controller's are not scanned, so its six chains are about 570 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
+Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about 8,990 / 8, or 1,124 flops each, and they set the shift time. The top holds about 5,420 flops, of which the test clock controller's are not scanned, so its six chains are about 900 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
 
 Chain ``8t + c`` is chain c of tile t, and chains 64 to 69 are the top's. A chain of tile t shifts on the phase of its row, which is t mod 4. The top's chains shift in slot 0 with row 0.
 

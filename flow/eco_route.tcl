@@ -30,7 +30,16 @@ proc eco_finish {drc_report} {
       lappend locked $inst
     }
   }
+  # Keep a site free on each side of every new or resized cell while it is
+  # legalized. Abutted against a released flop, a new buffer left the flop's
+  # D pin without an access point (DRT-1231) in the tile at 56.5%.
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

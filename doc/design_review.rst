@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work, rows FS-18 to FS-21 while building release 1.1 and rows FS-22 and FS-23 at the ports of release 1.1.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the design carries and the test or run that covers it. Rows DR-01 to DR-16 come from the first review, rows SR-1 to SR-6 from the second, and rows FS-1 onwards were found since, during the work, rows FS-18 to FS-21 while building release 1.1, rows FS-22 and FS-23 at the ports of release 1.1, and row FS-24 in the layout of their repair.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +238,11 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - high
      - The sweep's word has its own register and queue write port, after the record word of the same cycle. A two-entry template that C fires on a partner of the sweep's item in the same cycle is left to C. ``rec_hold`` rises at 14 free entries, since two words can enter in a cycle and three sweep items are in flight.
      - bench run ``sweep``: the waiting shape within two passes of its write, beside one record word a pass on the sweep's cycle (117 cycles) and beside a flood of record words (92 cycles). Run ``stalls``: in each tile in turn, a flood of record words beside the sweep's words for 64 bins while the queue holds words, so that the sweep's word is written at every queue entry
+   * - FS-24
+     - With six merge words a tile, the paths from ``m_result_tready``, which arrives 445 ps into the cycle, through the merge's grant, read pointers, counts and priority mask were long, and the hold buffers that their short branches needed put them 68.4 ps over the cycle at SS in the first layout.
+     - high
+     - ``m_result_tready`` reaches only the output register and a skid register beside it. The merge pops a word whenever the skid register is empty, and the input counts a status read as waiting while its last word sits there.
+     - sign-off timing of the top in run ``release-1.2``. Bench runs ``stalls`` and ``status``: every word in order under random, burst and held-low ready, and no status read taken while two wait
 
 Release 1.1
 -----------

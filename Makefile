@@ -46,5 +46,8 @@ early-top: top-synth
 
 # Every level from the sources to GDS, then sign-off and the project's own checks
 # The steps run from a clean environment, since the kit's settings append to exported variables.
+# SIGNOFF_RECORD=1 has each level's sign-off write its figures to runs/signoff.csv, after a
+# change that moves them.
 signoff:
-	env -i PATH="$$PATH" HOME="$$HOME" $(if $(PDK_ROOT),PDK_ROOT=$(PDK_ROOT)) bash scripts/signoff.sh
+	env -i PATH="$$PATH" HOME="$$HOME" $(if $(PDK_ROOT),PDK_ROOT=$(PDK_ROOT)) $(if $(SIGNOFF_RECORD),SIGNOFF_RECORD=$(SIGNOFF_RECORD)) \
+	  bash scripts/signoff.sh

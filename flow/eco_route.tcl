@@ -30,16 +30,7 @@ proc eco_finish {drc_report} {
       lappend locked $inst
     }
   }
-  # Keep a site free on each side of every new or resized cell while it is
-  # legalized. Abutted against a released flop, a new buffer left the flop's
-  # D pin without an access point (DRT-1231) in the tile at 56.5%.
-  foreach inst $moved {
-    dpl::set_padding_inst $inst 1 1
-  }
   detailed_placement
-  foreach inst $moved {
-    dpl::set_padding_inst $inst 0 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -49,6 +40,16 @@ proc eco_finish {drc_report} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # Route every net again where the stage asks for it. With the old wires in
+  # place, the router found no access point on pins of untouched nets near
+  # the tile's new cells (DRT-1231), which a route from scratch finds.
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         dict set touched [$net getName] $net
       }
     }

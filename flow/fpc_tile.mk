@@ -168,11 +168,11 @@ $(TILE_DIR)/5_route.spef: $(TILE_HASH)/5_2_extract.sha
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/extract.tcl > $(TILE_LOGS)/5_2_extract.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/5_2_extract.log; exit 1)
 
-$(eval $(call tile_hash,5_2_eco,$(TILE_DIR)/5_route.odb $(TILE_DIR)/5_route.spef flow/load.tcl flow/load_built.tcl flow/tile_eco.tcl flow/eco_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_ECO_HOLD_REPAIR_MARGIN TILE_ECO_SLEW_MARGIN TILE_CAP_MARGIN TILE_ECO_ROUNDS))
+$(eval $(call tile_hash,5_2_eco,$(TILE_DIR)/5_route.odb $(TILE_DIR)/5_route.spef flow/load.tcl flow/load_built.tcl flow/tile_eco.tcl flow/eco_route.tcl $(TILE_SDC) $(wildcard constraints/fpc_tile_*.sdc),TILE_ECO_SETUP_MARGIN TILE_ECO_HOLD_MARGIN TILE_ECO_HOLD_REPAIR_MARGIN TILE_ECO_SLEW_MARGIN TILE_CAP_MARGIN TILE_ECO_ROUNDS TILE_ECO_ROUTE_ALL))
 $(TILE_DIR)/5_2_eco.odb: $(TILE_HASH)/5_2_eco.sha | $(TILE_DIR)/reports
 	@echo "tile: timing ECO"
 	@$(TILE_BACK_ENV) STAGE_INPUT=$(TILE_DIR)/5_route.odb STAGE_OUTPUT=$@ ECO_SPEF=$(TILE_DIR)/5_route.spef \
-	  ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(TILE_ECO_HOLD_REPAIR_MARGIN) ECO_ROUNDS=$(TILE_ECO_ROUNDS) \
+	  ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_HOLD_REPAIR_MARGIN=$(TILE_ECO_HOLD_REPAIR_MARGIN) ECO_ROUNDS=$(TILE_ECO_ROUNDS) ECO_ROUTE_ALL=$(TILE_ECO_ROUTE_ALL) \
 	  ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) FILL_CELLS="$(FILL_CELLS)" \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/tile_eco.tcl > $(TILE_LOGS)/5_2_eco.log 2>&1 \
 	  || (tail -30 $(TILE_LOGS)/5_2_eco.log; exit 1)

@@ -7,6 +7,10 @@ source scripts/steps.sh
 
 mkdir -p build/logs
 
+# Record each level's figures when asked to
+record=()
+[[ -n ${SIGNOFF_RECORD:-} ]] && record=(--record)
+
 # Install the pictures' packages and check every prerequisite
 # The run stops here on a failure, so that a missing tool or module costs seconds rather
 # than the hours before the step that needs it.
@@ -20,7 +24,7 @@ step preflight bash scripts/preflight.sh
 # and parasitics. Each flow stage runs at its pinned thread count.
 step tile-gds make tile-gds
 step tile-views make tile-views
-step_background signoff-tile signoff_step build/logs/signoff_tile.log run signoff/fpc_tile.toml
+step_background signoff-tile signoff_step build/logs/signoff_tile.log run signoff/fpc_tile.toml "${record[@]}"
 step_background signoff-tile-shift signoff_only_step build/logs/signoff_tile_shift.log power,ir run signoff/fpc_tile_shift.toml \
   --out build/signoff/fpc_tile_shift
 step_background tile-check make tile-check-final
@@ -39,7 +43,7 @@ wait_steps
 # flat timing waits for it.
 step_background signoff-top-shift signoff_only_step build/logs/signoff_top_shift.log power,ir run signoff/fpc_top_shift.toml \
   --out build/signoff/fpc_top_shift
-step signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml
+step signoff-top signoff_step build/logs/signoff_top.log run signoff/fpc_top.toml "${record[@]}"
 wait_steps
 
 # Flat timing of the top with the tile, and the staggered-shift simulation

@@ -68,7 +68,7 @@ Result flow control
 
 A registered ready signal cannot cross the spine, because a word would be lost or repeated whenever ``m_result_tready`` changes while words are in flight. The result port of each tile therefore runs on credits. The merge holds a buffer of six words for each tile and returns one ``res_credit`` pulse for each word that it pops. A tile starts with six credits after reset, spends one for each word it sends and sends only while it holds one, so a buffer can never overflow. The credit loop is six cycles long. A word sent in cycle t passes the tile's result register, the row's result spine register and the merge buffer, the merge pops it in cycle t+3 when the output is free, and the merge's and the tile's credit registers return the credit in time to be spent in cycle t+6. Six credits therefore let a tile send a word in every cycle while the merge pops its words.
 
-``m_result_tready`` arrives 445 ps into the cycle, too late to pass the merge's arbitration, pointers and credits. It therefore reaches only the output register and a skid register beside it. The merge pops a word whenever the skid register is empty, and a word popped in a cycle in which the output register holds a word that is not taken waits in the skid register. While the last word of a status read waits in the skid register, the input counts the read as waiting, so that a read waits until its last word is on ``m_result_tdata``, as the interface requires.
+``m_result_tready`` arrives 445 ps into the cycle, too late to pass the merge's arbitration, pointers and credits. It therefore reaches only the output register and a skid register beside it. The merge pops a word whenever the skid register is empty, and a word popped in a cycle in which the output register holds a word that is not taken waits in the skid register. The merge flags the last word of each status read as it reaches the output register, and the input counts a read as waiting until that flag, one cycle after the word is on ``m_result_tdata``, so a read never leaves the count while its last word waits in the skid register.
 
 A tile's queue must also never overflow, because the tile never stalls a record. ``rec_hold`` rises while the queue has fewer than 14 free entries. A record word and a sweep word can enter the queue in the same cycle, so at least 12 entries are free when ``rec_hold`` rises. After that, at most nine more records can still produce a word: seven are between the top's input register and C (input register, spine register, I, M, U, E, C), and two more beats are taken before the registered ``s_fail_tready`` falls. Each record gives at most one word. The sweep reads no new item while ``rec_hold`` is high, and the three items that it has read (in its second and third stages and its word register) give at most one word each. Nine and three words fill the twelve free entries.
 

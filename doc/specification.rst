@@ -115,7 +115,7 @@ Tile tables and sizing
 
 With the pipeline and control flops, the synthesized tile holds 8,990 flops and about 45,600 cells at 16 entries, where an early synthesis at 24 entries gave 54,091 cells. The plan's estimate of 26,000 cells left out the condition and reported bits, which with their set, clear and read logic make up most of the difference. The tile's ceiling is 52,000 cells.
 
-The top synthesizes to 13,798 cells, 5,422 of them flops, against the plan's estimate of 15,000 and the ceiling of 30,000. Its flops are the ingress lane registers and flags (523), the spine rows' record and result stages (1,024), the result merge's six words for each tile and its output register (3,082), the shape counters with their two snapshot buffers (775), and the test clock controller and reset synchronizer (18). Nearly all of them hold words in flight, which need at most a multiplexer or an enable each, so the top has about 1.5 logic cells for every flop against about 4 in the tile, whose tables are searched and updated every cycle.
+The top synthesizes to 14,044 cells, 5,491 of them flops, against the plan's estimate of 15,000 and the ceiling of 30,000. Its flops are the ingress lane registers and flags (523), the spine rows' record and result stages (1,024), the result merge's six words for each tile, its output and skid registers (3,149), the shape counters with their two snapshot buffers (777), and the test clock controller and reset synchronizer (18). Nearly all of them hold words in flight, which need at most a multiplexer or an enable each, so the top has about 1.5 logic cells for every flop against about 4 in the tile, whose tables are searched and updated every cycle.
 
 Clocks
 ------
@@ -180,7 +180,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about 8,990 / 8, or 1,124 flops each, and they set the shift time. The top holds about 5,420 flops, of which the test clock controller's are not scanned, so its six chains are about 900 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
+Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about 8,990 / 8, or 1,124 flops each, and they set the shift time. The top holds about 5,490 flops, of which the test clock controller's are not scanned, so its six chains are about 900 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
 
 Chain ``8t + c`` is chain c of tile t, and chains 64 to 69 are the top's. A chain of tile t shifts on the phase of its row, which is t mod 4. The top's chains shift in slot 0 with row 0.
 

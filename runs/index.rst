@@ -206,3 +206,23 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 0
      - 0 (router and sign-off)
      - 2,707
+   * - `repair <repair.rst>`_
+     - tile
+     - a758f13
+     - the repaired RTL laid out again in ``make signoff``, sign-off in every mode (SIGNOFF FAIL, clocks: 8 pins over 60 ps of slew at TT)
+     - +17.8
+     - 0.0
+     - +9.4
+     - 0
+     - 0 (router and sign-off)
+     - 7,868
+   * - `repair <repair.rst>`_
+     - top
+     - a758f13
+     - the repaired RTL laid out again in the same run, sign-off in every mode (setup, slew and port skew missed)
+     - -31.2
+     - -0.03
+     - +7.2 (flow)
+     - 0
+     -
+     -

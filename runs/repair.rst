@@ -11,7 +11,7 @@ The tile did not pass its sign-off. Its clocks check failed on 8 of its 8,990 cl
            fail slew/func/TT: 64.895 ps (at most 60), u_result_queue.g_entry[8].word[52]_reg/CLK; 8 of 8990 pins over
    SIGNOFF FAIL fpc_tile (not signed off): 26 passed; failed: clocks; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The likely cause is the tile's ECO stage, which in this layout routes every net again, the clock nets included, after its cells are placed (below). The tile of the first attempt at growth 1.18, whose ECO routed only the changed nets, passed its clocks check. A trial that keeps the clock wires in the ECO's routing is recorded below.
+The tile of the first attempt at growth 1.18, whose ECO routed only the changed nets, passed its clocks check. A trial that keeps the clock wires in the ECO's routing (below) still misses on 6 pins of the same entry, so the cause lies in the clock tree of that entry's registers at this floorplan rather than in the ECO's routing.
 
 The top was built to GDS and its sign-off ran in the same run. Its flow's final report gave setup -51.8 ps at SS on one endpoint and hold +7.2 ps at FF. Sign-off gave these misses, and every other item of the checks listed passed:
 
@@ -85,7 +85,7 @@ The layouts were built in steps before the run, each from committed sources, and
 Trial: the tile's ECO keeping the clock wires
 ---------------------------------------------
 
-In a copy of this run's tile build, the ECO stage was run again with only the signal nets' wires removed before routing (``SIGNAL`` rather than ``SIGNAL`` and ``CLOCK`` in ``flow/eco_route.tcl``, not committed). Detailed routing ended with no violation and no DRT-1231, and the flow's final report gave setup +18.0 ps at SS and hold +8.3 ps at FF. Its clocks check had not ended when this record was written.
+In a copy of this run's tile build, the ECO stage was run again with only the signal nets' wires removed before routing (``SIGNAL`` rather than ``SIGNAL`` and ``CLOCK`` in ``flow/eco_route.tcl``, not committed). Detailed routing ended with no violation and no DRT-1231, and the flow's final report gave setup +18.0 ps at SS and hold +8.3 ps at FF. Its clocks check failed on the same registers: ``slew/func/TT: 63.242 ps (at most 60), u_result_queue.g_entry[8].word[52]_reg/CLK; 6 of 8990 pins over``.
 
 Not covered
 -----------

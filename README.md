@@ -40,7 +40,7 @@ The figures of the signed-off release 1.1 are in `runs/release-1.1.rst`.
 
 ## Open items
 
-- The tile's clock slew at TT (64.9 ps on 8 pins). The tile's ECO routes every net again, the clock nets included, since incremental routing stopped with DRT-1231. A trial that keeps the clock wires and routes the signal nets again ended with no routing violation, setup +18.0 ps at SS and hold +8.3 ps at FF in the flow; `runs/repair.rst` gives its clocks check where it ended.
+- The tile's clock slew at TT (64.9 ps on 8 pins, at the registers of result queue entry 8). A trial whose ECO kept the clock wires still missed on 6 of those pins (63.2 ps), so the clock tree of that entry's registers needs a change at this floorplan (`runs/repair.rst`).
 - The top's setup on `scan_in[48]` into tile e2 (-31.2 ps at SS at sign-off). The port budget counts from the mean clock arrival at the top's registers, 797 ps at SS in the flow's report against 388 ps at the tile's clock pin, and the route from the west edge to tile e2 crosses the west tile. The top's one slew pin and its port skew at three merge buffer registers are open with it.
 - So the repaired design has no sign-off yet, `runs/signoff.csv` still holds release 1.1's figures (its tile rows those of run `tile-clock`), and `make handoff` on the present tree gives views of unsigned layouts.
 - Two of the top's 30 mutants survive, as in release 1.1 (design review FS-10). The bench's same-cycle record and sweep words reach every queue entry through the timing of a random ready pattern, which a later timing change could move.

@@ -21,7 +21,17 @@ The top was built to GDS and its sign-off ran in the same run. Its flow's final 
    fail slew/func/SS: 1 pins over; worst output8729/A 0.3545 ns (at most 0.32)
    fail port_skew/func/SS/clk_core: 0.14448 ns (at most 0.05555), u_result_merge.g_tile[7].g_entry[4].stored[49]$_DFF_P_/CLK at 0.8704, mean 0.726; 3 of 610 port registers over
 
-The setup miss is the path from the west edge into tile e2's first scan flop that run ``top-closure`` met with the slew limit at tile pins. Its budget of 500 ps counts from the mean clock arrival at the top's registers, which the six merge words for each tile moved later (797 ps at SS in the flow's report, against 388 ps at the tile's clock pin). The port skew misses sit at merge buffer registers of tile e3. Flat timing, the staggered-shift simulation and the hand-off, which follow in the run, are not judged here: the run was still going when this record was written.
+The setup miss is the path from the west edge into tile e2's first scan flop that run ``top-closure`` met with the slew limit at tile pins. Its budget of 500 ps counts from the mean clock arrival at the top's registers, which the six merge words for each tile moved later (797 ps at SS in the flow's report, against 388 ps at the tile's clock pin). The port skew misses sit at merge buffer registers of tile e3. The run then ended with ``signoff: 16 passed, 3 failed`` (signoff-tile, signoff-top, flat-timing). The staggered-shift simulation, the floorplan and clock checks of both levels, the four-state simulation, ``make handoff`` and ``make handoff-check`` passed. Flat timing failed in func and capture:
+
+.. code-block:: text
+
+   mode,corner,setup_wns_ps,setup_violations,hold_wns_ps,hold_violations,status
+   func,SS,-51.1,1,22.7,0,failed
+   func,FF,,,-4.2,10,failed
+   capture,FF,,,-4.2,10,failed
+   shift,FF,,,9.4,0,done
+
+The setup miss is the top's ``scan_in[48]`` path. The ten hold misses at FF, up to 4.2 ps, were not read further.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +100,7 @@ In a copy of this run's tile build, the ECO stage was run again with only the si
 Not covered
 -----------
 
-- Neither level is signed off. The tile misses its clocks check, and the top its setup, slew and port skew items, as above.
+- Neither level is signed off. The tile misses its clocks check, the top its setup, slew and port skew items, and flat timing 1 setup and 10 hold endpoints, as above.
 - The record option wrote the tile's figures to the clone's ``runs/signoff.csv``. They are not committed, since the tile is to be laid out again.
 - The top cell count above is the flow's synthesis report of this run. Sign-off's report of the top had not been written when this record was.
 - The run used 8 threads for each flow stage. Another thread count can place and route differently.

@@ -8,7 +8,7 @@ The picture is the routed top of run `rebuild` (commit d38b286), the layout of r
 
 The design at commit a758f13 carries the counter clear by mask (op 5 of the configuration word), which clears any chosen shape counters and keeps the others' counts, and a repaired result path. A tile holds six credits for its six-cycle credit loop, so it can send a word in every cycle, and each record of a burst in one tile leaves 11 cycles after its beat. The sweep's word has a queue write port of its own, so a record word never makes the sweep drop an item, and a shape that only a template write makes true is reported within two passes. `m_result_tready` reaches only the output register and a skid register beside it. The bench shows each of these at the ports (runs `latency`, `workload`, `sweep`, `stalls`), and coverage, mutants and the four-state simulation pass on this RTL.
 
-This design is laid out but not signed off. One `make signoff` of commit a758f13 (run `repair`, recorded in `runs/repair.rst`) built both levels from the RTL. The tile passed every sign-off check but one: 8 of its 8,990 clock pins have 64.9 ps of slew at TT against 60 ps. The top's sign-off in the same run misses setup by 31.2 ps at SS on one path, from `scan_in[48]` into tile e2's first scan flop, the slew limit on one pin (0.3545 ns against 0.32 ns at SS), and the port skew on 3 of 610 port registers (144.5 ps from the mean against 55.5 ps, at merge buffer registers of tile e3). Release 1.1 (commit 6c68335) is therefore still the signed-off release, and its hand-off is made at that commit.
+This design is laid out but not signed off. One `make signoff` of commit a758f13 (run `repair`, recorded in `runs/repair.rst`) built both levels from the RTL. The tile passed every sign-off check but one: 8 of its 8,990 clock pins have 64.9 ps of slew at TT against 60 ps. The top's sign-off in the same run misses setup by 31.2 ps at SS on one path, from `scan_in[48]` into tile e2's first scan flop, the slew limit on one pin (0.3545 ns against 0.32 ns at SS), and the port skew on 3 of 610 port registers (144.5 ps from the mean against 55.5 ps, at merge buffer registers of tile e3). Flat timing across the hierarchy misses the same setup path and hold by up to 4.2 ps at FF on 10 endpoints. The staggered-shift simulation, the floorplan and clock checks, the four-state simulation and the hand-off with its read-back passed in that run. Release 1.1 (commit 6c68335) is therefore still the signed-off release, and its hand-off is made at that commit.
 
 Release 1.1 added op 5 as a scripted ECO on release 1.0's routed top, and release 1.0 is commit b47bdc8. Both were signed off, as `runs/release-1.1.rst` and `runs/release-1.0.rst` record.
 

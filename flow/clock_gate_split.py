@@ -39,9 +39,13 @@ def split(loads):
     return split(ordered[:half]) + split(ordered[half:])
 
 
-# Pick the gate's drive for its share of registers
-def gate_master(count):
-    size = 2 if count <= 8 else 3 if count <= 16 else 4
+# Pick the gate's drive for its share of registers and the wire that reaches them
+# A gate's load is its clock pins and its wire, which grows with the registers' span: an
+# ICGx3 on 15 registers over 29 um gave 65 ps of slew at TT, over the limit of 60. Each
+# 4 um of span counts as one more register.
+def gate_master(loads):
+    units = len(loads) + span(loads) / dbu / 4
+    size = 2 if units <= 10 else 3 if units <= 20 else 4
     return block.getDataBase().findMaster(f"ICGx{size}_ASAP7_75t_L")
 
 
@@ -71,11 +75,11 @@ for gate in gates:
     if net.getBTerms():
         sys.exit(f"clock_gate_split: {gate.getName()} drives a port")
     parts = split(loads)
-    gate.swapMaster(gate_master(len(parts[0])))
+    gate.swapMaster(gate_master(parts[0]))
     place(gate, parts[0])
     spans.append(span(parts[0]) / dbu)
     for index, part in enumerate(parts[1:], start=1):
-        copy = odb.dbInst_create(block, gate_master(len(part)), f"{gate.getName()}_split{index}")
+        copy = odb.dbInst_create(block, gate_master(part), f"{gate.getName()}_split{index}")
         for pin in ("CLK", "ENA", "SE"):
             copy.findITerm(pin).connect(gate.findITerm(pin).getNet())
         copy_net = odb.dbNet_create(block, f"{net.getName()}_split{index}")
@@ -89,5 +93,10 @@ for gate in gates:
 
 after = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG"))
 print(f"clock_gate_split: {before} gates became {after}, at most {max_loads} registers and {max_span / dbu:.0f} um each")
+sizes = {}
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("ICG"):
+        sizes[inst.getMaster().getName()] = sizes.get(inst.getMaster().getName(), 0) + 1
+print("clock_gate_split: " + ", ".join(f"{count} {name}" for name, count in sorted(sizes.items())))
 print(f"clock_gate_split: register span median {statistics.median(spans):.1f} um, largest {max(spans):.1f} um")
 design.writeDb(os.environ["STAGE_OUTPUT"])

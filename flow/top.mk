@@ -228,9 +228,11 @@ $(TOP_DIR)/5_route.odb: $(TOP_HASH)/5_route.sha | $(TOP_DIR)/reports
 
 # Timing ECO: extraction in a session of its own, then slew repair, hold buffers and threshold swaps, routed again
 # A second round, on the extraction of the first, steps up the drivers of over-limit nets alone.
-# The hold margin covers the 4 to 6 ps by which flat timing reads hold into a tile worse than
-# its view, and the 5 ps by which sign-off read the final top's hold below this stage's figure.
-TOP_ECO_HOLD_MARGIN := 12
+# The hold margin covers the 7 ps by which flat timing read hold from a tile's result outputs
+# into the spine worse than sign-off did on the tile's view, the 4 to 5 ps by which sign-off
+# read the final top's hold below this stage's routed figure, and the 5 ps that routing the
+# round's buffers took: at a margin of 12 the flat top missed hold by 4.2 ps at FF.
+TOP_ECO_HOLD_MARGIN := 22
 TOP_ECO_SETUP_MARGIN := 6
 TOP_ECO_SLEW_MARGIN := 10
 TOP_ECO_CAP_MARGIN := 10

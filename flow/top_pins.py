@@ -126,25 +126,37 @@ line_up("xbus_e_in", "u_tile_e0", "xbus_in", "south")
 line_up("xbus_w_out", "u_tile_w3", "xbus_out", "north")
 line_up("xbus_e_out", "u_tile_e3", "xbus_out", "north")
 
-# Test pins on the west edge in the channels
-# Each row's chains enter through the channel next to it, and the test
-# clock controller's pins use the middle channel beside the root clock.
+# Test pins on the west edge, in the channels and the margins above and below the columns
+# Each tile chain's ports enter through the channel or margin nearest the tile pin that
+# they reach, so that no chain net runs more than half a tile along the spine. The test
+# clock controller's pins and the top's own chains use the middle channel beside the
+# root clock.
 print("pins: test pins on the west edge")
 scan_in = bus("scan_in")
 scan_out = bus("scan_out")
-
-
-def row_chains(row):
-    terms = []
-    for tile in (row, row + 4):
-        terms += scan_in[8 * tile:8 * tile + 8] + scan_out[8 * tile:8 * tile + 8]
-    return terms
-
-
-spread(row_chains(0) + row_chains(1), "M4", channels[0], "west")
+columns = [tiles[f"u_tile_w{row}"] for row in range(4)]
+gaps = [(die.yMin() + columns[0].getBBox().yMin()) // 2] + channels + \
+    [(columns[3].getBBox().yMax() + die.yMax()) // 2]
+gap_terms = [[] for _ in gaps]
+for tile in range(8):
+    side, row = ("w", tile) if tile < 4 else ("e", tile - 4)
+    inst = tiles[f"u_tile_{side}{row}"]
+    middle = (inst.getBBox().yMin() + inst.getBBox().yMax()) // 2
+    for port, tile_port in ((scan_in, "scan_in"), (scan_out, "scan_out")):
+        for index in range(8):
+            iterm = inst.findITerm(f"{tile_port}[{index}]")
+            if iterm is None:
+                raise SystemExit(f"pins: u_tile_{side}{row} has no pin {tile_port}[{index}]")
+            box = iterm.getBBox()
+            gap = row if (box.yMin() + box.yMax()) // 2 < middle else row + 1
+            gap_terms[gap].append(((box.yMin() + box.yMax()) // 2, port[8 * tile + index]))
 control = bus("scan_clk") + bus("test_mode") + bus("scan_en") + bus("scan_slot")
-spread(control + scan_in[64:] + scan_out[64:], "M4", channels[1], "west")
-spread(row_chains(2) + row_chains(3), "M4", channels[2], "west")
+for gap, terms in enumerate(gap_terms):
+    ordered = [bterm for _, bterm in sorted(terms, key=lambda item: (item[0], item[1].getName()))]
+    if gap == 2:
+        ordered = ordered[:len(ordered) // 2] + control + scan_in[64:] + scan_out[64:] + ordered[len(ordered) // 2:]
+    spread(ordered, "M4", gaps[gap], "west")
+    print(f"pins: {len(ordered)} test pins at {gaps[gap] / dbu:.3f} um")
 
 # Check that every port has a pin
 missing = [bterm.getName() for bterm in block.getBTerms()

@@ -63,6 +63,41 @@ for chain in range(chains):
         order[-1], order[-2] = order[-2], order[-1]
     orders.append(order)
 
+# Chain ends beside the ports
+# The bands' own ends lie where the snake starts and stops. Stitched so, three chains began at
+# result merge registers whose gated branch, 120 um up the spine, arrived 92 to 144 ps after
+# the mean at sign-off, beyond the port-skew limit of 55.5 ps. The ports sit in the middle
+# channel beside the root clock, where the routed registers of that run arrived within 28 ps
+# of the mean: each chain's first and last flops are the unused flops nearest its ports.
+def port_center(name):
+    box = block.findBTerm(name).getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def nearest(point, excluded):
+    def distance(inst):
+        x, y = location(inst)
+        return abs(x - point[0]) + abs(y - point[1])
+    return min((inst for inst in flops if inst.getName() not in excluded), key=distance)
+
+
+ends = set()
+for chain, order in enumerate(orders):
+    index = first_chain + chain
+    head = nearest(port_center(f"scan_in[{index}]"), ends)
+    ends.add(head.getName())
+    tail = nearest(port_center(f"scan_out[{index}]"), ends | first_stages)
+    ends.add(tail.getName())
+    for inst in (head, tail):
+        for other in orders:
+            if inst in other:
+                other.remove(inst)
+    order.insert(0, head)
+    order.append(tail)
+for chain, order in enumerate(orders):
+    head, tail = order[0], order[-1]
+    print(f"scan_stitch: chain {first_chain + chain} from {head.getName()} at {location(head)} "
+          f"to {tail.getName()} at {location(tail)}")
 
 # Connect the chains and write the order
 scan_chains.connect(block, orders, first_chain)

@@ -79,7 +79,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 lassign [clock_pins] gated free
 puts "clock balance: $inserted delay buffers, gated mean [format %.1f [mean_arrival $gated]] ps, free mean [format %.1f [mean_arrival $free]] ps"
-report_clock_skew
+# No skew report here: with the clock gates sized for their span, report_clock_skew after the
+# balance stopped this session on an assertion inside OpenSTA (ClkSkews::reportClkSkew), every
+# time. The routed tile's skew is reported by make tile-clock-report.
 report_worst_slack -max
 report_worst_slack -min
 write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb

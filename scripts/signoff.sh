@@ -22,7 +22,10 @@ step preflight bash scripts/preflight.sh
 # A level's steps run in the order that their inputs allow: the top's sign-off reads the
 # tile's report for its levels check, and flat timing reads both sign-off runs' netlists
 # and parasitics. Each flow stage runs at its pinned thread count.
+# A level whose flow fails stops the run: its views would come from an earlier stage's
+# database, and every later step would judge that.
 step tile-gds make tile-gds
+[[ $failed -eq 0 ]] || { finish_steps "signoff: "; exit 1; }
 step tile-views make tile-views
 step_background signoff-tile signoff_step build/logs/signoff_tile.log run signoff/fpc_tile.toml "${record[@]}"
 step_background signoff-tile-shift signoff_only_step build/logs/signoff_tile_shift.log power,ir run signoff/fpc_tile_shift.toml \
@@ -33,6 +36,7 @@ step_background fourstate make fourstate
 
 # Build the top with the tile's views
 step top-gds make top-gds top-sources top-views
+[[ $failed -eq 0 ]] || { wait_steps; finish_steps "signoff: "; exit 1; }
 step bumps cmp build/fpc_top/bump_sources.toml signoff/fpc_top_bumps.toml
 step_background top-check make top-check-final
 step_background top-clock make top-clock-report

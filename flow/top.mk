@@ -236,9 +236,13 @@ TOP_ECO_HOLD_MARGIN := 22
 TOP_ECO_SETUP_MARGIN := 6
 TOP_ECO_SLEW_MARGIN := 10
 TOP_ECO_CAP_MARGIN := 10
-TOP_ECO_SETTINGS := TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_ECO_CAP_MARGIN TOP_SIGNAL_LAYERS
+# Each round routes every net again. Routing only the round's nets, with 2,325 new or resized
+# cells, stopped on DRT-1231 at a pin of a net that the round had not touched
+# (u_spine_row3.g_side[0].record[28]$_DFF_P_/SE), as the tile's ECO had.
+TOP_ECO_ROUTE_ALL := 1
+TOP_ECO_SETTINGS := TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_ECO_CAP_MARGIN TOP_SIGNAL_LAYERS TOP_ECO_ROUTE_ALL
 TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
+  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) FILL_CELLS="$(FILL_CELLS)"
 
 # $(1) round's stage, $(2) its input stage, $(3) 1 to repair timing and slew, 0 to step up the drivers of over-limit nets alone
 define top_eco_round

@@ -172,7 +172,7 @@ At the tile level, the tile's one clock port ``clk`` is named ``clk_core`` in fu
 
 Functional clock gates use the kit's integrated clock gate behind the wrapper ``fpc_clk_gate``. They gate the table entries, bins, templates and queue entries, which are idle in most cycles. Their test enable is the internal shift enable.
 
-The registers of one table entry lie along the whole height of the tile, because each bit is placed beside the same bit of the other entries. After placement, each clock gate therefore gets a copy for every cluster of up to 16 of its registers within 30 um (half-perimeter), placed at the cluster and sized for its load. The tile's 305 gates become about 1,470. The tree is built on the root clock alone, so that each copy drives its registers directly, and the free registers of each leaf are then delayed by one buffer to the gated registers' mean arrival. The scan chains keep the flops of one gated net, and the free flops of each 10 um square, together, so that a chain rarely changes clock branch and its links need few hold buffers.
+The registers of one table entry lie along the whole height of the tile, because each bit is placed beside the same bit of the other entries. After placement, each clock gate therefore gets a copy for every cluster of up to 16 of its registers within 30 um (half-perimeter), placed at the cluster and sized for its load: one register and each 4 um of the cluster's span count as one load, and a copy takes ICGx2 up to 10 loads, ICGx3 up to 20 and ICGx4 above. The tile's 305 gates become about 1,470. The tree is built on the root clock alone, so that each copy drives its registers directly, and the free registers of each leaf are then delayed by one buffer to the gated registers' mean arrival. The scan chains keep the flops of one gated net, and the free flops of each 10 um square, together, so that a chain rarely changes clock branch and its links need few hold buffers.
 
 Test
 ----
@@ -181,6 +181,8 @@ Scan chains
 ~~~~~~~~~~~
 
 Every flop except those of the test clock controller is a scan flop. Each tile has eight chains and the top six, stitched by location after placement. Each chain lies within one clock group (one row, or the top), so no chain crosses a phase and no chain needs a lockup latch. The chains of each level are balanced within 2% of each other. The tile chains are about 8,990 / 8, or 1,124 flops each, and they set the shift time. The top holds about 5,490 flops, of which the test clock controller's are not scanned, so its six chains are about 900 flops each. They are shorter because the top holds fewer flops, and no logic is added to lengthen them. A requirement of 2% across all 70 chains cannot be met without such logic, so it is held at each level.
+
+The top's chains begin and end at the flops nearest their ports, which lie in the middle channel beside the root clock. Registers there arrive close to the mean arrival of the top's registers, from which the port budgets count, whereas a chain end placed only by location could fall at a result merge register far up the spine, whose gated branch arrives later than the port-skew limit allows. Each tile chain's ports lie in the channel, or the margin above or below the columns, that is nearest the tile pin that they reach.
 
 Chain ``8t + c`` is chain c of tile t, and chains 64 to 69 are the top's. A chain of tile t shifts on the phase of its row, which is t mod 4. The top's chains shift in slot 0 with row 0.
 
@@ -235,7 +237,7 @@ The tiles sit in two columns of four with the spine between them. The west tiles
 
 The spine carries the vertical nets of the records for the rows above any height and the results from the rows below it. Each row takes two lanes of 66 nets and returns two result ports of 65 nets plus the credit and hold lines, so any cut across the spine meets about 530 nets. M3, M5 and M7 give 27.8, 20.8 and 15.6 vertical tracks per um. At half of them for signals, the nets need 17 um, and the spine registers, the merge and the counters need room beside them. A spine of 24 um overflowed in global routing on M3 and M5 where the 504 result nets end in the merge and the shape counters, so the spine is 36 um wide.
 
-The channels between the tiles of a column are 8 um, within the limit of 10 um. They carry only the bus between adjacent tiles, which crosses on the tiles' own pins, and the scan and test nets toward the west edge.
+The channels between the tiles of a column are 8 um, within the limit of 10 um. They carry only the bus between adjacent tiles, which crosses on the tiles' own pins, and the scan and test nets toward the west edge. The margins below and above the columns carry the chains of the lower half of row 0's tiles and the upper half of row 3's.
 
 Tile
 ~~~~

@@ -236,15 +236,17 @@ TOP_ECO_HOLD_MARGIN := 22
 TOP_ECO_SETUP_MARGIN := 6
 TOP_ECO_SLEW_MARGIN := 10
 TOP_ECO_CAP_MARGIN := 10
-# Each round routes every net again. Routing only the round's nets, with 2,325 new or resized
-# cells, stopped on DRT-1231 at a pin of a net that the round had not touched
-# (u_spine_row3.g_side[0].record[28]$_DFF_P_/SE), as the tile's ECO had.
+# The first round routes every net again in detail (flow/top_eco.tcl). Routing only the round's
+# nets, with 2,325 new or resized cells, stopped on DRT-1231 at a pin of a net that the round had
+# not touched (u_spine_row3.g_side[0].record[28]$_DFF_P_/SE), as the tile's ECO had. The second
+# round changes a few drivers and routes only their nets.
 TOP_ECO_ROUTE_ALL := 1
 TOP_ECO_SETTINGS := TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SLEW_MARGIN TOP_ECO_CAP_MARGIN TOP_SIGNAL_LAYERS TOP_ECO_ROUTE_ALL
 TOP_ECO_ENV = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) FILL_CELLS="$(FILL_CELLS)"
+  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) FILL_CELLS="$(FILL_CELLS)"
 
-# $(1) round's stage, $(2) its input stage, $(3) 1 to repair timing and slew, 0 to step up the drivers of over-limit nets alone
+# $(1) round's stage, $(2) its input stage, $(3) 1 to repair timing and slew, 0 to step up the drivers of over-limit nets
+# and swap thresholds on setup misses alone, $(4) 1 to route every net again in detail
 define top_eco_round
 $$(eval $$(call top_hash,$(1)_extract,$(TOP_DIR)/$(2).odb flow/top_load.tcl flow/load_built.tcl flow/extract.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
 $(TOP_DIR)/$(2).spef: $(TOP_HASH)/$(1)_extract.sha
@@ -256,11 +258,11 @@ $$(eval $$(call top_hash,$(1),$(TOP_DIR)/$(2).odb $(TOP_DIR)/$(2).spef flow/top_
 $(TOP_DIR)/$(1).odb: $(TOP_HASH)/$(1).sha | $(TOP_DIR)/reports
 	@echo "top: ECO round $(1)"
 	@$$(call top_run,$(1),$(TOP_BACK) STAGE_INPUT=$(TOP_DIR)/$(2).odb STAGE_OUTPUT=$$@ ECO_SPEF=$(TOP_DIR)/$(2).spef \
-	  ECO_NAME=$(1) ECO_TIMING=$(3) $(TOP_ECO_ENV) $(OPENROAD) -exit -no_init flow/top_eco.tcl)
+	  ECO_NAME=$(1) ECO_TIMING=$(3) TOP_ECO_ROUTE_ALL=$(4) $(TOP_ECO_ENV) $(OPENROAD) -exit -no_init flow/top_eco.tcl)
 	@grep "^eco" $(TOP_LOGS)/$(1).log
 endef
-$(eval $(call top_eco_round,5_2_eco,5_route,1))
-$(eval $(call top_eco_round,5_3_eco,5_2_eco,0))
+$(eval $(call top_eco_round,5_2_eco,5_route,1,$(TOP_ECO_ROUTE_ALL)))
+$(eval $(call top_eco_round,5_3_eco,5_2_eco,0,0))
 
 $(eval $(call top_hash,6_final,$(TOP_DIR)/5_3_eco.odb flow/top_load.tcl flow/load_built.tcl flow/final.tcl $(TOP_SDC) $(TOP_TILE_LIBS),))
 $(TOP_DIR)/6_final.odb: $(TOP_HASH)/6_final.sha | $(TOP_DIR)/reports

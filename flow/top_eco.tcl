@@ -25,6 +25,28 @@ proc masters {} {
 
 # The fillers go first, so that the lists before and after compare the same cells
 source flow/eco_route.tcl
+
+# Route every net again in detail where the round asks for it
+# Removing every wire ahead of the incremental global route (ECO_ROUTE_ALL of flow/eco_route.tcl)
+# overflowed it at the top (GRT-0232, 30,868 nets at once). So global routing takes only the
+# round's nets, as in any ECO, and every other net keeps its global route: the wires of all nets
+# go just before detailed routing, which then routes each of them again along its guides.
+if {$::env(TOP_ECO_ROUTE_ALL)} {
+  rename detailed_route eco_detailed_route
+  proc detailed_route {args} {
+    if {![info exists ::eco_wires_removed]} {
+      set ::eco_wires_removed 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr ::eco_wires_removed
+        }
+      }
+      puts "eco: the wires of $::eco_wires_removed more nets removed ahead of detailed routing"
+    }
+    eco_detailed_route {*}$args
+  }
+}
 eco_begin
 set before [masters]
 
@@ -43,10 +65,14 @@ if {$::env(ECO_TIMING)} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+} else {
+  # The first round's setup repair counted its new buffers on no wire; threshold swaps keep the
+  # footprint and the wires, so the second round makes them on the routed extraction.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 }
 
 # Step up each over-limit net's buffer, delay cell or inverter on its routed wire
-# The second round, on the extraction of the first, does this alone, for the first round's
+# The second round, on the extraction of the first, does this and the threshold swaps alone, for the first round's
 # repeaters on their routed wires.
 source flow/upsize_slew.tcl
 upsize_slew_drivers 320 $::env(ECO_SLEW_MARGIN) 6 $::env(ECO_SPEF) $::env(REPORT_DIR)/$::env(ECO_NAME)_over_limit.rpt

@@ -3,19 +3,19 @@ Integration notes
 
 Elver-FPC is delivered as one hardened block, ``fpc_top``, which contains eight placed copies of the hardened tile ``fpc_tile``. You place ``fpc_top`` as a macro in the fail-capture ASIC, connect its ports as the Elver-FPC interface document describes, supply it from the bump array above it, and time it with the views listed under Views. The tile is delivered as well, but you never place it yourself.
 
-Release 1.1 changes one thing for the integrator: configuration op 5, the counter clear by mask, which the Elver-FPC interface document describes in its configuration-word table and its counters section. Ports, pins, outline, latency, timing budgets, clocks, test, reset and power are those of release 1.0. The hand-off of release 1.1 holds the ECO's top with the tile of release 1.0, so replace every view of ``fpc_top`` (GDS, LEF, Liberty at SS, TT and FF, netlist, scan definitions, SPEF and stand-alone SDC) and keep the tile's.
+This note describes the layout of run repair-2, which carries configuration op 5 (the counter clear by mask) in its RTL and the repaired result path: six credits and six merge words for each tile, and a queue port of its own for the sweep's word. For the integrator, the outline, the pins on the west edge, the clock arrivals, the chain lengths and the power figures differ from release 1.1; the ports, latency, timing budgets, clocks, test protocol and reset are unchanged. Both levels are laid out anew, so replace every view of ``fpc_top`` and of ``fpc_tile``.
 
 Outline and placement
 ---------------------
 
-The block is 223.992 x 642.330 um with its origin at the lower left corner. Place it in orientation N, so that the fail stream enters at the south edge and results leave at the north edge. Signals are routed on M2 to M7 inside the block, and M8 and M9 carry only the power grid. The abstract blocks M1 to M9 over the whole outline, so your routing must not pass over the block.
+The block is 224.856 x 645.840 um with its origin at the lower left corner. Place it in orientation N, so that the fail stream enters at the south edge and results leave at the north edge. Signals are routed on M2 to M7 inside the block, and M8 and M9 carry only the power grid. The abstract blocks M1 to M9 over the whole outline, so your routing must not pass over the block.
 
-Inside, the eight tiles sit in two columns of four with the spine of top logic between them. Tile t of the west column is ``u_tile_w<t>`` and tile t of the east column ``u_tile_e<t>``, tile 0 at the south. The east column is the same tile placed with orientation MY. Each tile is 93.960 x 149.850 um.
+Inside, the eight tiles sit in two columns of four with the spine of top logic between them. Tile t of the west column is ``u_tile_w<t>`` and tile t of the east column ``u_tile_e<t>``, tile 0 at the south. The east column is the same tile placed with orientation MY. Each tile is 94.392 x 150.660 um.
 
 Pins
 ----
 
-Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of release 1.1 (run release-1.1) by edge and layer, which are release 1.0's. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
+Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of release 1.1 (run release-1.1) by edge and layer; the table gives the pins of run repair-2, whose test pins on the west edge lie in five groups rather than release 1.1's range. The picture is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
 
 .. image:: ../runs/release-1.1-pins.png
    :width: 320
@@ -31,35 +31,49 @@ Every signal pin lies on the block edge, with the bus ports on M5 and the test p
    * - south
      - ``xbus_w_in[263:0]``
      - M5
-     - 0.492 to 37.500
+     - 0.492 to 37.692
    * - south
      - ``s_fail_tdata[511:0]``, ``s_fail_tuser[8:0]``, ``s_fail_tvalid``, ``s_fail_tready``, ``clk_core``, ``rst_n``
      - M5
-     - 86.892 to 137.196, with ``clk_core`` at 111.948
+     - 87.372 to 137.676, with ``clk_core`` at 112.428
    * - south
      - ``xbus_e_in[263:0]``
      - M5
-     - 186.444 to 223.452
+     - 187.116 to 224.316
    * - north
      - ``xbus_w_out[263:0]``
      - M5
-     - 0.492 to 37.500, each bit above its ``xbus_w_in`` bit
+     - 0.492 to 37.692, each bit above its ``xbus_w_in`` bit
    * - north
      - ``m_result_tdata[63:0]``, ``m_result_tvalid``, ``m_result_tready``
      - M5
-     - 108.876 to 115.116
+     - 109.260 to 115.500
    * - north
      - ``xbus_e_out[263:0]``
      - M5
-     - 186.444 to 223.452, each bit above its ``xbus_e_in`` bit
+     - 187.116 to 224.316, each bit above its ``xbus_e_in`` bit
    * - west
-     - ``scan_in[69:0]``, ``scan_out[69:0]``
+     - chains 0 to 3 and 32 to 35 (``scan_in`` and ``scan_out``)
      - M4
-     - 163.596 to 486.588
+     - 5.388 to 6.828, below the columns
    * - west
-     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_slot``
+     - chains 4 to 11 and 36 to 43
      - M4
-     - 324.348 to 324.636
+     - 165.420 to 168.396, between rows 0 and 1
+   * - west
+     - chains 12 to 19, 44 to 51 and 64 to 69; ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_slot``
+     - M4
+     - 323.388 to 327.900 between rows 1 and 2, the four test controls at 324.924 to 325.212
+   * - west
+     - chains 20 to 27 and 52 to 59
+     - M4
+     - 482.940 to 485.916, between rows 2 and 3
+   * - west
+     - chains 28 to 31 and 60 to 63
+     - M4
+     - 641.772 to 643.212, above the columns
+
+A tile chain's ports lie in the gap between the tile rows, or the margin below or above the columns, that is nearest the tile pin that they reach.
 
 The expected-data buses run straight through the tile columns, so place the pattern generator's bus drivers below the block and its receivers above it, in line with the columns.
 
@@ -116,7 +130,7 @@ Drive ``clk_core`` at 900 MHz and ``scan_clk`` at 200 MHz. ``scan_clk`` runs onl
 
 Balance your tree to the block's ``clk_core`` pin with the insertion delay below. Skew is the spread of the arrival at the block's registers around that mean.
 
-.. list-table:: ``clk_core`` at the top's 655 port registers, run rebuild, func
+.. list-table:: ``clk_core`` at the top's 613 port registers, run repair-2, func
    :header-rows: 1
 
    * - Corner
@@ -124,19 +138,19 @@ Balance your tree to the block's ``clk_core`` pin with the insertion delay below
      - Latest register (ps)
      - Largest distance from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 678.8
-     - 733.7
-     - 54.9
+     - 656.5
+     - 685.9
+     - 35.8
    * - TT
-     - 525.2
-     - 568.5
-     - 43.3
+     - 504.5
+     - 534.8
+     - 30.3
    * - FF
-     - 437.6
-     - 474.3
-     - 36.7
+     - 418.3
+     - 448.7
+     - 30.4
 
-The port budgets count from this mean. The latest register is one of the result merge's output registers at every corner. The table is release 1.0's, from the flow's clock report. For release 1.1, whose ECO removed one port register (the one-bit clear register), sign-off's clocks check of run release-1.1 gives a mean arrival in func of 680.3 ps at SS, 526.4 ps at TT and 438.7 ps at FF, over 654 port registers, and a largest distance from the mean of 54.3, 42.8 and 36.3 ps (limit 55.5 ps), again at ``u_result_merge.m_result_tdata[25]``, which arrives at 734.6, 569.3 and 475.1 ps. The stand-alone constraints of release 1.1 carry these arrivals. Inside each tile the registers arrive 249 to 303 ps after the tile's clock pin at SS (mean 275 ps) and 144 to 182 ps at FF (mean 160 ps).
+The port budgets count from this mean. The table is the flow's clock report of run repair-2 (``make top-clock-report``), on the flow's extraction, over all 5,491 registers for the mean and the 613 port registers for the distances. The latest port registers are result merge registers of tile 0 next to the test pins, which begin and end the top's own chains, and the earliest are the fail stream's input registers at SS and the reset synchronizer's first stage at FF. Sign-off's clocks check of the same run gives a mean of 656.5 ps at SS, 504.5 ps at TT and 418.3 ps at FF over 612 port registers, and a largest distance of 35.8, 30.3 and 30.4 ps (limit 55.5 ps). The stand-alone constraints carry these arrivals. Inside each tile the registers arrive 245.8 to 297.5 ps after the tile's clock pin at SS (mean 274.1 ps) and 146.4 to 178.7 ps at FF (mean 160.4 ps).
 
 Test
 ----
@@ -155,27 +169,27 @@ The block has 70 scan chains. Chain 8t+c is chain c of tile t, and chains 64 to 
      - 0
      - ``shift_ph0``
      - 0 ns
-     - 1,116 to 1,117
+     - 1,123 to 1,124
    * - 8 to 15, 40 to 47
      - 1
      - ``shift_ph1``
      - 2.5 ns
-     - 1,116 to 1,117
+     - 1,123 to 1,124
    * - 16 to 23, 48 to 55
      - 2
      - ``shift_ph2``
      - 5 ns
-     - 1,116 to 1,117
+     - 1,123 to 1,124
    * - 24 to 31, 56 to 63
      - 3
      - ``shift_ph3``
      - 7.5 ns
-     - 1,116 to 1,117
+     - 1,123 to 1,124
    * - 64 to 69
      - top
      - ``shift_ph0``
      - 0 ns
-     - 569 to 570
+     - 903 to 915
 
 The phases are made inside the block from ``scan_clk``. You drive only ``scan_clk``, ``test_mode``, ``scan_en`` and the chain inputs, and you observe ``scan_slot`` and the chain outputs. The tester protocol is given in the Elver-FPC specification, section Tester protocol. In short:
 
@@ -184,7 +198,7 @@ The phases are made inside the block from ``scan_clk``. You drive only ``scan_cl
 3. A high sample in cycle n makes cycle n+1 a shift cycle. Drive ``scan_in`` of a chain in row k 5 ns after that row's edge, within 0.5 ns, and strobe its ``scan_out`` 1 ns before the row's next edge.
 4. ``scan_en`` low at two consecutive samples between loads gives exactly one capture pulse on every tap, 12.5 ns after the last phase 3 edge.
 
-The tile chains are the longest, so a load takes 1,117 shift cycles, or 11.17 us. All 70 chains load together.
+The tile chains are the longest, so a load takes 1,124 shift cycles, or 11.24 us. All 70 chains load together.
 
 Reset
 -----
@@ -194,11 +208,11 @@ Reset
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide on a 10 um pitch, over the whole die. Place 48 bumps at 50 um pitch over the block, 4 columns by 12 rows centered on the die (the first at 36.996, 47.380 um), VDD where the column and row indices add up to an even number and VSS elsewhere. Each 20 um pad then lands on two M9 straps of its own net. The IR analysis feeds each rail at its 24 bumps, with ideal supplies at the bumps.
+The block has one supply, VDD, and one ground, VSS. Its grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide on a 10 um pitch, over the whole die. Place 48 bumps at 50 um pitch over the block, 4 columns by 12 rows centered on the die (the first at 37.428, 47.920 um), VDD where the column and row indices add up to an even number and VSS elsewhere. Each 20 um pad then lands on two M9 straps of its own net. The IR analysis feeds each rail at its 24 bumps, with ideal supplies at the bumps.
 
 The specification shares the 3% limit on the static drop at 1.25 times the workload power between the levels: 0.4% in the tile and 2.0% in the top at the workload power. Drops of the two levels add, since the tile is fed at its M6 pins by the top's grid.
 
-.. list-table:: Static drop at the workload power, the tile and the ECO's top of run release-1.1, TT at 0.7 V
+.. list-table:: Static drop at the workload power, run repair-2, TT at 0.7 V
    :header-rows: 1
 
    * - Workload
@@ -208,31 +222,31 @@ The specification shares the 3% limit on the static drop at 1.25 times the workl
      - Top
      - 1.25 x (tile + top)
    * - fail storm
-     - 128.1
+     - 131.5
      - VDD
-     - 0.304%
-     - 0.960%
-     - 1.580%
+     - 0.342%
+     - 1.007%
+     - 1.686%
    * - fail storm
-     - 128.1
+     - 131.5
      - VSS
-     - 0.310%
-     - 0.969%
-     - 1.599%
+     - 0.387%
+     - 0.958%
+     - 1.681%
    * - scan shift
-     - 45.0
+     - 46.0
      - VDD
-     - 0.051%
-     - 0.314%
-     - 0.456%
+     - 0.041%
+     - 0.334%
+     - 0.469%
    * - scan shift
-     - 45.0
+     - 46.0
      - VSS
-     - 0.047%
-     - 0.316%
-     - 0.454%
+     - 0.042%
+     - 0.315%
+     - 0.447%
 
-The power is the whole block's, with each tile at its own figure (15.09 mW in the fail storm, 5.30 mW in scan shift). The top's worst drop in the fail storm lies at the south end of the spine on VDD, where the input registers of the fail stream sit, and at the north-east corner on VSS, and in scan shift at the tiles of row 0. The top's drop maps of run release-1.1 are ``runs/release-1.1-top-ir-fail-storm.png`` and ``runs/release-1.1-top-ir-scan-shift.png``. The tile's are ``runs/rebuild-tile-ir-fail-storm.png`` and ``runs/rebuild-tile-ir-scan-shift.png``, which run release-1.1 drew again byte for byte. Release 1.0's top (run rebuild, 128.04 mW in the fail storm) dropped 0.956% on VDD there, 1.574% at 1.25 times the sum, and its other drops equal those above to the third decimal; its maps are ``runs/rebuild-top-ir-fail-storm.png`` and ``runs/rebuild-top-ir-scan-shift.png``. So the block takes at most 1.60% of the 3%, and the package, bumps and chip grid above them may drop 1.40% (9.8 mV at 0.7 V) at 1.25 times the fail-storm power. ``make handoff`` writes these figures to ``ir/summary.txt``, with a drop map of each level and workload.
+The power is the whole block's, with each tile at its own figure (15.43 mW in the fail storm, 5.42 mW in scan shift). The top's worst drop in the fail storm lies along the south edge: on VDD at the fail stream's input registers at the south end of the spine, on VSS at an input buffer near the south-west corner. In scan shift it lies at the tiles of row 0. So the block takes at most 1.69% of the 3%, and the package, bumps and chip grid above them may drop 1.31% (9.2 mV at 0.7 V) at 1.25 times the fail-storm power. ``make handoff`` writes these figures to ``ir/summary.txt``, with a drop map of each level and workload; the maps committed under ``runs/`` are those of earlier runs.
 
 Views
 -----
@@ -276,8 +290,9 @@ Views
 Open items
 ----------
 
-- Release 1.0 (commit b47bdc8) is signed off at both levels in every mode (run release-1.0). The README lists the items that stay open, none of which fails a check.
+- The layout of run repair-2 is signed off at both levels in every mode: ``signoff run`` gave SIGNOFF PASS on the tile and on the top, and flat timing met every mode (hold +2.6 ps at FF, from a tile's result register into its row's spine register). The run was made in two ``make signoff`` calls in one clone and build, as the run record says; a single call from an empty ``build/`` has not been run on this layout. The README lists the items that stay open.
 - The top's Liberty model covers func mode only. Time capture and shift with the netlist, parasitics and the mode's constraints.
 - The abstract gives VDD and VSS only as slivers where each rail and strap meets the die edge. The M8 and M9 straps run over the whole die, as the Power section describes, and your bumps connect to them there.
-- Release 1.1 (commit 6c68335) is signed off: the tile, the ECO's top and release 1.0's top each gave SIGNOFF PASS in one ``make signoff`` from an empty ``build/`` (run release-1.1), and ``signoff run --release`` passed on the tile and the ECO's top. The README lists the items that stay open, none of which fails a check.
-- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run release-1.1: 45 files, the ECO's top with the tile of release 1.0, and 18 mode and corner files read back with no problem. Run release-1.0 did the same for release 1.0's layouts. The tables above that name run rebuild hold for release 1.0 and, where they concern the tile, for release 1.1 too, since run release-1.1 rebuilt the tile with identical sign-off figures. The pin map names the run given by ``HANDOFF_RUN``, whose default is release-1.1; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own.
+- ``make handoff`` and ``make handoff-check`` of run repair-2 were still running when this note was written.
+- Release 1.1 (commit 6c68335) and release 1.0 (commit b47bdc8) were signed off in runs release-1.1 and release-1.0, whose records give their figures. The statement on the shift-mode constraints under Views counts the endpoints of run rebuild, release 1.0's layout.
+- The pin map names the run given by ``HANDOFF_RUN``, whose default is repair-2; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own. Run repair-2's own hand-off was made before that default was set and named its pin map release-1.2.

@@ -319,19 +319,19 @@ The tile is closed with margins for the top, where it is timed flat. Hold inside
 Final figures
 -------------
 
-The figures below come from run ``rebuild`` of the project's run records, which built both levels from the committed files and signed each off in every mode. Run ``release-1.0``, which made release 1.0 from a clean checkout, gave identical final layouts and the same figures.
+The figures below come from run ``repair-2`` of the project's run records, which laid out both levels of the repaired design and signed each off in every mode.
 
 Floorplan
 ~~~~~~~~~
 
-- Tile: die 93.960 x 149.850 um (14,080 um\ :sup:`2`), core 93.096 x 148.770 um, 56.6% of the core in cells and taps after routing, 48,451 cells (taps and fill aside), 6.1% of them SLVT.
-- Top: die 223.992 x 642.330 um (143,877 um\ :sup:`2`), spine 36.0 um, channels 8.1 um, 18,339 placed cells, 2.6% of them SLVT.
+- Tile: die 94.392 x 150.660 um (14,221 um\ :sup:`2`), core 93.528 x 149.580 um, 56.9% of the core in cells and taps after routing, 49,344 cells (taps and fill aside), 7.3% of them SLVT.
+- Top: die 224.856 x 645.840 um (145,221 um\ :sup:`2`), spine 36.0 um, channels 8.1 um, 27,620 placed cells, 1.9% of them SLVT.
 
 Clock tree
 ~~~~~~~~~~
 
-- Tile, at its ``clk`` pin (``make tile-clock-report``): insertion delay 249.2 to 303.1 ps at SS (mean 274.8 ps, skew 53.9 ps) and 143.9 to 182.4 ps at FF (mean 159.8 ps, skew 38.5 ps), over 8,933 registers, 7,197 of them behind the 1,471 gate copies.
-- Top, at the ``clk_core`` pin: mean arrival at the top's registers 678.8 ps at SS, 525.2 ps at TT and 437.6 ps at FF. The port registers lie within 54.9, 43.3 and 36.7 ps of that mean (limit 55.5 ps), the latest being the result merge's output registers, and no register clock pin exceeds 21.0 ps of slew at TT (limit 60 ps).
+- Tile, at its ``clk`` pin (``make tile-clock-report``): insertion delay 245.8 to 297.5 ps at SS (mean 274.1 ps, skew 51.6 ps) and 146.4 to 178.7 ps at FF (mean 160.4 ps, skew 32.3 ps), over 8,990 registers, 7,197 of them behind the 1,489 gate copies. No register clock pin exceeds 56.4 ps of slew at TT (limit 60 ps).
+- Top, at the ``clk_core`` pin (``make top-clock-report``): mean arrival at the top's registers 656.5 ps at SS, 504.5 ps at TT and 418.3 ps at FF. The port registers lie within 35.8, 30.3 and 30.4 ps of that mean (limit 55.5 ps), the latest being result merge registers of tile 0 that end the top's chains, and no register clock pin exceeds 32.3 ps of slew at TT (limit 60 ps).
 
 Power
 ~~~~~
@@ -346,22 +346,22 @@ Power
      - Top drop (VDD, VSS)
      - 1.25 x (tile + top), worst rail
    * - fail storm
-     - 15.09 mW (clock 7.47 mW)
-     - 0.30%, 0.31%
-     - 128.0 mW
-     - 0.96%, 0.97%
-     - 1.60%
+     - 15.43 mW (clock 7.49 mW)
+     - 0.34%, 0.39%
+     - 131.5 mW
+     - 1.01%, 0.96%
+     - 1.69%
    * - scan shift
-     - 5.30 mW
-     - 0.05%, 0.05%
-     - 45.0 mW
-     - 0.31%, 0.32%
-     - 0.46%
+     - 5.42 mW
+     - 0.04%, 0.04%
+     - 46.0 mW
+     - 0.33%, 0.32%
+     - 0.47%
 
 Release 1.1
 -----------
 
-Release 1.1 adds the selective counter clear (op 5 of the configuration word) as an ECO on release 1.0's routed top. The tiles, the ports, the pins and the clock tree are release 1.0's, and the frozen RTL, bench and cases stay as they are, so that make still rebuilds release 1.0's databases. The change lives in patches under ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+Release 1.1 added the selective counter clear (op 5 of the configuration word) as an ECO on release 1.0's routed top, with release 1.0's tiles, ports, pins and clock tree. This section describes that ECO as it was made at commit 6c68335, where the patches under ``eco/`` applied to release 1.0's RTL and ``make eco-src`` copied the result to ``build/eco/src``. The present RTL carries op 5 itself, and the ECO's scripts and patches stay in the tree outside the build.
 
 Logic
 ~~~~~

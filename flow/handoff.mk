@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 STA ?= sta
 
 # The release whose layout the pin map shows, which names its picture
-HANDOFF_RUN ?= release-1.2
+HANDOFF_RUN ?= repair-2
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func capture shift

@@ -3,36 +3,36 @@ fpc_tile,bench_records_per_cycle,8
 fpc_tile,bench_storm_end_ns,4105.5
 fpc_tile,bench_storm_start_ns,103.4
 fpc_tile,bench_threshold_latency_cycles,11
-fpc_tile,cell_area_um2,7773.46
-fpc_tile,core_area_um2,13849.9
-fpc_tile,die_area_um2,14079.9
+fpc_tile,cell_area_um2,7902.07
+fpc_tile,core_area_um2,13989.9
+fpc_tile,die_area_um2,14221.1
 fpc_tile,excepted_endpoints,0
 fpc_tile,exceptions,2
-fpc_tile,hold_slack_ns,0.004556
+fpc_tile,hold_slack_ns,0.009291
 fpc_tile,period_ns,1.111
-fpc_tile,power_mw,15.0818
-fpc_tile,setup_slack_ns,0.01405
-fpc_tile,synth_cells,43608
-fpc_tile,timed_endpoints,69420
-fpc_tile,wire_length_um,520617
+fpc_tile,power_mw,15.4253
+fpc_tile,setup_slack_ns,0.017901
+fpc_tile,synth_cells,45589
+fpc_tile,timed_endpoints,69891
+fpc_tile,wire_length_um,541496
 fpc_top,bench_records_per_cycle,8
 fpc_top,bench_storm_end_ns,4105.5
 fpc_top,bench_storm_start_ns,103.4
 fpc_top,bench_threshold_latency_cycles,11
-fpc_top,cell_area_um2,2690.65
-fpc_top,core_area_um2,143635
-fpc_top,die_area_um2,143877
-fpc_top,excepted_endpoints,6956
+fpc_top,cell_area_um2,4223.97
+fpc_top,core_area_um2,144978
+fpc_top,die_area_um2,145221
+fpc_top,excepted_endpoints,11142
 fpc_top,exceptions,19
-fpc_top,hold_slack_ns,0.008536
+fpc_top,hold_slack_ns,0.005471
 fpc_top,max_delays_ns,0.5
 fpc_top,multicycles,1
 fpc_top,period_ns,1.111
-fpc_top,power_mw,128.039
-fpc_top,setup_slack_ns,0.021864
-fpc_top,synth_cells,8702
-fpc_top,timed_endpoints,37812
-fpc_top,wire_length_um,497846
+fpc_top,power_mw,131.525
+fpc_top,setup_slack_ns,0.006211
+fpc_top,synth_cells,14036
+fpc_top,timed_endpoints,54457
+fpc_top,wire_length_um,513626
 fpc_top_eco,bench_records_per_cycle,8
 fpc_top_eco,bench_storm_end_ns,4105.5
 fpc_top_eco,bench_storm_start_ns,103.4

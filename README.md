@@ -2,47 +2,51 @@
 
 Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. It takes fail records from the capture front-end on a 512-bit AXI4-Stream, sorts each DUT channel's fails into row, column, single-bit and region signatures in one tile per channel, and returns a result word on a 64-bit AXI4-Stream whenever a signature meets one of 16 programmed templates. It is built in ASAP7 at 900 MHz as eight placed copies of one hardened tile plus top logic, with staggered-shift scan.
 
-<img src="runs/rebuild-top.png" width="100" alt="Routed top: eight tiles in two columns with the spine between them">
+<img src="runs/repair-2-top.png" width="100" alt="Routed top: eight tiles in two columns with the spine between them">
 
-The picture is the routed top of run `rebuild` (commit d38b286), the layout of release 1.0 and 1.1: the eight tiles in two columns, the east column mirrored, and the routed spine between them.
+The picture is the routed top of run `repair-2` (commit d9a72ff): the eight tiles in two columns, the east column mirrored, the routed spine between them, and the test pins on the west edge in the gaps between the tile rows and the margins below and above the columns.
 
-The design at commit a758f13 carries the counter clear by mask (op 5 of the configuration word), which clears any chosen shape counters and keeps the others' counts, and a repaired result path. A tile holds six credits for its six-cycle credit loop, so it can send a word in every cycle, and each record of a burst in one tile leaves 11 cycles after its beat. The sweep's word has a queue write port of its own, so a record word never makes the sweep drop an item, and a shape that only a template write makes true is reported within two passes. `m_result_tready` reaches only the output register and a skid register beside it. The bench shows each of these at the ports (runs `latency`, `workload`, `sweep`, `stalls`), and coverage, mutants and the four-state simulation pass on this RTL.
+The design carries the counter clear by mask (op 5 of the configuration word), which clears any chosen shape counters and keeps the others' counts, and a repaired result path. A tile holds six credits for its six-cycle credit loop, so it can send a word in every cycle, and each record of a burst in one tile leaves 11 cycles after its beat. The sweep's word has a queue write port of its own, so a record word never makes the sweep drop an item, and a shape that only a template write makes true is reported within two passes. `m_result_tready` reaches only the output register and a skid register beside it. The bench shows each of these at the ports (runs `latency`, `workload`, `sweep`, `stalls`), and coverage, mutants and the four-state simulation pass on this RTL (commit a758f13).
 
-This design is laid out but not signed off. One `make signoff` of commit a758f13 (run `repair`, recorded in `runs/repair.rst`) built both levels from the RTL. The tile passed every sign-off check but one: 8 of its 8,990 clock pins have 64.9 ps of slew at TT against 60 ps. The top's sign-off in the same run misses setup by 31.2 ps at SS on one path, from `scan_in[48]` into tile e2's first scan flop, the slew limit on one pin (0.3545 ns against 0.32 ns at SS), and the port skew on 3 of 610 port registers (144.5 ps from the mean against 55.5 ps, at merge buffer registers of tile e3). Flat timing across the hierarchy misses the same setup path and hold by up to 4.2 ps at FF on 10 endpoints. The staggered-shift simulation, the floorplan and clock checks, the four-state simulation and the hand-off with its read-back passed in that run. Release 1.1 (commit 6c68335) is therefore still the signed-off release, and its hand-off is made at that commit.
+Run `repair-2` (recorded in `runs/repair-2.rst`) laid both levels out again from this RTL and signed each off in every mode: `signoff run` gave SIGNOFF PASS on the tile and on the top. The run was not one uninterrupted `make signoff`. A fresh clone with an empty `build/` started it; its top's first ECO round stopped in global routing (GRT-0232), the flow was mended, and `make signoff` was run again in the same clone and build, where make took every tile stage by its content stamps and the top's stages up to detailed routing, and built the top's ECO rounds again. A single `make signoff` of the final commit from an empty `build/` has not been run. The figures of each level's sign-off are recorded in `runs/signoff.csv` by sign-off's record option.
 
-Release 1.1 added op 5 as a scripted ECO on release 1.0's routed top, and release 1.0 is commit b47bdc8. Both were signed off, as `runs/release-1.1.rst` and `runs/release-1.0.rst` record.
+Release 1.1 (commit 6c68335) added op 5 as a scripted ECO on release 1.0's routed top, and release 1.0 is commit b47bdc8. Both were signed off, as `runs/release-1.1.rst` and `runs/release-1.0.rst` record.
 
 RTL freeze is declared at commit a758f13. The RTL changes since release 1.0's freeze (commit 762c13b) are op 5, six credits and merge words a tile, the sweep's own queue port, and the merge's skid register with the status unit's count of reads not yet shown (design review FS-22 to FS-24).
 
 ## Targets
 
-Figures come from run `repair` (commit a758f13), the layout of the design above, unless the row names another run. Slacks at SS (0.63 V, 100 C) for setup and FF for hold, with extracted parasitics, 5% derates and the specification's uncertainty; sign-off's unless marked as the flow's.
+Figures come from run `repair-2`, sign-off's unless marked as the flow's, unless the row names another run. Slacks at SS (0.63 V, 100 C) for setup and FF for hold, with extracted parasitics, 5% derates and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, tile | 900 MHz (1.111 ns), with 10 ps of setup margin for the top | setup +17.8 ps in func at SS; capture and shift met | `repair` |
-| clock, top | 900 MHz (1.111 ns) | **missed**: setup -31.2 ps at SS on `scan_in[48]` into tile e2 (1 of 13,776 endpoints; -51.8 ps in the flow) | `repair` |
-| slew and port skew, top | 0.32 ns; port registers within 55.5 ps of the mean | **missed**: one pin at 0.3545 ns; 3 of 610 port registers up to 144.5 ps from the mean of 726 ps at SS | `repair` |
-| hold, every mode at SS, TT and FF | no violation; the tile with 6 ps of margin at FF | tile +9.4 ps at FF, +16.4 ps at TT, +23.4 ps at SS; top +7.2 ps at FF and +28.5 ps at SS in the flow | `repair` |
-| tile clock pins | at most 60 ps of slew at TT | **missed**: 64.9 ps on 8 of 8,990 pins, at result queue entry 8 | `repair` |
+| clock, tile | 900 MHz (1.111 ns), with 10 ps of setup margin for the top | setup +17.9 ps in func at SS; capture and shift met | `repair-2` |
+| clock, top | 900 MHz (1.111 ns) | setup +6.2 ps in func at SS; capture and shift met | `repair-2` |
+| hold, every mode at SS, TT and FF | no violation; the tile with 6 ps of margin at FF | tile +9.3 ps at FF, +17.6 ps at TT, +28.1 ps at SS; top +5.5 ps at FF, +34.3 ps at SS | `repair-2` |
+| clock pins | at most 60 ps of slew at TT | tile 56.4 ps, top 32.3 ps | `repair-2` |
+| port skew, top | port registers within 55.5 ps of the mean | 35.8 ps at SS over 612 port registers | `repair-2` |
 | throughput | 7.2 G records/s (8 a cycle) | 8.000 records a cycle; 6,000 beats with one tile giving 64 words in every 70 taken in 6,000 cycles | bench run `workload` |
 | threshold to result | 12 cycles | 11 cycles, isolated records and bursts of six in one tile | bench run `latency` |
 | sweep after a template write | two passes, 224 cycles at 16 entries | 64 bins within 103 cycles; a waiting shape within 117 cycles beside one record word a pass and 92 cycles beside a flood of record words | bench run `sweep` |
-| tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.6% of a 93.528 x 149.580 um core | `repair` |
-| tile outline | die area at most 14,560 um2 | 94.392 x 150.660 um, 14,221 um2 | `repair` |
-| top outline | die area at most 148,300 um2 | 224.856 x 645.840 um, 145,221 um2 | `repair` |
-| static IR drop, tile | 0.4% at workload power | fail storm 0.34% (15.00 mW), scan shift 0.04% (5.36 mW) | `repair` |
-| cells | tile 52,000, top 30,000 (synthesized, in the limits) | tile 45,589 synthesized, 49,036 placed (taps and fill aside); top 14,044 synthesized | `repair` |
-| line and branch coverage | 90% | 100% of the lines and branches | `repair` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 (two survivors argued in design review FS-10) | `repair`, and the top's function checks on commit a758f13 |
+| tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.9% of a 93.528 x 149.580 um core | `repair-2` |
+| tile outline | die area at most 14,560 um2 | 94.392 x 150.660 um, 14,221 um2 | `repair-2` |
+| top outline | die area at most 148,300 um2 | 224.856 x 645.840 um, 145,221 um2 | `repair-2` |
+| static IR drop, tile | 0.4% at workload power | fail storm 0.39% (15.43 mW), scan shift 0.04% (5.42 mW) | `repair-2` |
+| static IR drop, top | 2.0% at workload power | fail storm 1.01% (131.5 mW), scan shift 0.33% (46.0 mW) | `repair-2` |
+| cells | tile 52,000, top 30,000 (synthesized, in the limits) | tile 45,589 synthesized, 49,344 placed (taps and fill aside); top 14,036 synthesized | `repair-2` |
+| line and branch coverage | 90% | 100% of the lines and branches at both levels | `repair-2` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 (two survivors argued in design review FS-10) | `repair-2` |
 
 The figures of the signed-off release 1.1 are in `runs/release-1.1.rst`.
 
 ## Open items
 
-- The tile's clock slew at TT (64.9 ps on 8 pins, at the registers of result queue entry 8). A trial whose ECO kept the clock wires still missed on 6 of those pins (63.2 ps), so the clock tree of that entry's registers needs a change at this floorplan (`runs/repair.rst`).
-- The top's setup on `scan_in[48]` into tile e2 (-31.2 ps at SS at sign-off). The port budget counts from the mean clock arrival at the top's registers, 797 ps at SS in the flow's report against 388 ps at the tile's clock pin, and the route from the west edge to tile e2 crosses the west tile. The top's one slew pin and its port skew at three merge buffer registers are open with it.
-- So the repaired design has no sign-off yet, `runs/signoff.csv` still holds release 1.1's figures (its tile rows those of run `tile-clock`), and `make handoff` on the present tree gives views of unsigned layouts.
+- Flat timing met every mode with hold of +2.6 ps at FF on the path from a tile's result register into its row's spine register, where the top's own sign-off reads +5.5 ps on the tile's view: little room. The tiles' timing views add the derates' loss to their input checks only, not to their clock-to-output arcs, which may account for the difference; the top's hold margin of 22 ps covers it rather than mending it.
+- `make handoff` and `make handoff-check` of this layout were still running when this README was written.
+- A single `make signoff` of the final commit from an empty `build/` has not been run (see above).
+- The tile's static drop on VSS is 0.387% in the fail storm against its share of 0.4%, and its hold at FF is +9.3 ps: both hold with little room.
+- The first top ECO round's hold repair counts on the routed clock of the detailed routing before it, and routing every net again moved hold at FF from +22.0 ps in that round's estimate to +3.7 ps in the flow (+5.5 ps at sign-off).
+- `report_clock_skew` stops the tile's clock tree session on an OpenSTA assertion after the balance, so that stage leaves the report out; `make tile-clock-report` gives the routed skew.
 - Two of the top's 30 mutants survive, as in release 1.1 (design review FS-10). The bench's same-cycle record and sweep words reach every queue entry through the timing of a random ready pattern, which a later timing change could move.
 - Tile hold repair: the aim of a few hundred buffers, open since release 1.0.
 
@@ -53,7 +57,7 @@ You need the tools of the `chip` machine image: OpenROAD, Yosys with read_slang,
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` | the checks that CI runs: the model tests, the clock-structure test, the four-state simulation of the top's RTL (`make fourstate`), lock, design, bench, coverage and mutants of the top, lock and design of the tile, the tile flow through detailed placement, the early checks of the tile (on its placed database) and of the top (on its synthesized netlist), and the tile's floorplan and scan check |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on the tile and the top in every mode with the shift workloads, and the project's own checks on both layouts (`scripts/signoff.sh`): the four-state simulation, the floorplan and scan checks, the clock reports, flat timing, the staggered-shift simulation, and `make handoff` with `make handoff-check`; at most one full sign-off of the top runs at a time, so that the run stays within 48 GB |
+| `make signoff` | both levels from the RTL to GDS (stopping when a level's flow fails), `signoff run` on the tile and the top in every mode with the shift workloads, and the project's own checks on both layouts (`scripts/signoff.sh`): the four-state simulation, the floorplan and scan checks, the clock reports, flat timing, the staggered-shift simulation, and `make handoff` with `make handoff-check`; at most one full sign-off of the top runs at a time, so that the run stays within 48 GB |
 | `bash scripts/preflight.sh` | checks the tools, Python modules, kit files and free space that `make signoff` needs |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model-test` | the reference model's tests |

@@ -15,11 +15,11 @@ Inside, the eight tiles sit in two columns of four with the spine of top logic b
 Pins
 ----
 
-Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of release 1.1 (run release-1.1) by edge and layer; the table gives the pins of run repair-2, whose test pins on the west edge lie in five groups rather than release 1.1's range. The picture is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
+Every signal pin lies on the block edge, with the bus ports on M5 and the test ports on M4. The picture shows the pins of run repair-2 by edge and layer. It is made by ``scripts/handoff_pins.py`` from the block's LEF, which ``make handoff`` also lists as a table in ``pins/fpc_top_pins.txt``.
 
-.. image:: ../runs/release-1.1-pins.png
+.. image:: ../runs/repair-2-pins.png
    :width: 320
-   :alt: Pins of fpc_top by edge and layer, run release-1.1
+   :alt: Pins of fpc_top by edge and layer, run repair-2
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,6 @@ Open items
 - The layout of run repair-2 is signed off at both levels in every mode: ``signoff run`` gave SIGNOFF PASS on the tile and on the top, and flat timing met every mode (hold +2.6 ps at FF, from a tile's result register into its row's spine register). The run was made in two ``make signoff`` calls in one clone and build, as the run record says; a single call from an empty ``build/`` has not been run on this layout. The README lists the items that stay open.
 - The top's Liberty model covers func mode only. Time capture and shift with the netlist, parasitics and the mode's constraints.
 - The abstract gives VDD and VSS only as slivers where each rail and strap meets the die edge. The M8 and M9 straps run over the whole die, as the Power section describes, and your bumps connect to them there.
-- ``make handoff`` and ``make handoff-check`` of run repair-2 were still running when this note was written.
+- ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run repair-2: 45 files, and 18 mode and corner files read back with no problem.
 - Release 1.1 (commit 6c68335) and release 1.0 (commit b47bdc8) were signed off in runs release-1.1 and release-1.0, whose records give their figures. The statement on the shift-mode constraints under Views counts the endpoints of run rebuild, release 1.0's layout.
-- The pin map names the run given by ``HANDOFF_RUN``, whose default is repair-2; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own. Run repair-2's own hand-off was made before that default was set and named its pin map release-1.2.
+- The pin map names the run given by ``HANDOFF_RUN``, whose default is repair-2; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own. Run repair-2's own hand-off was made before that default was set and named its pin map release-1.2; ``runs/repair-2-pins.png`` was drawn from that hand-off's LEF by the same script with the run's name.

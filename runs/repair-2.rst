@@ -81,7 +81,7 @@ Flat timing of both levels, from sign-off's netlists and parasitics, met every m
 
 The worst hold at FF is the path from tile w3's result register ``res_data[55]`` into the spine's result register of row 3, as in run ``repair``, now at +2.6 ps. The staggered-shift simulation passed on all 70 chains (``70 passed, 0 failed``). The floorplan and scan checks passed on both levels (the top's with chains of 903 to 915 flops, 1.33% apart), as did the clock reports and the four-state simulation.
 
-``make handoff`` and ``make handoff-check`` were running when this record was written; their result is in the README's open items.
+``make handoff`` wrote 45 files, and ``make handoff-check`` read the 18 mode and corner files back with 0 problems. The second ``make signoff`` call ended with ``signoff: 19 passed, 0 failed``.
 
 .. list-table::
    :header-rows: 1

@@ -283,7 +283,7 @@ The sweep visits the single-bit entries, row entries, column entries and bins in
 
 The sweep never reports a shape that the record path has reported, and the record path never reports one that the sweep has reported. Where both would report one shape in the same cycle, the record path reports it. In a cycle in which the record path fires a two-entry template on a partner of the sweep's item, the sweep leaves that template on the item to the record path or to its next visit. The sweep drops its item, without any effect, when a record counts, allocates or clears that item or a configuration word takes effect while the sweep is working on it. A dropped item is visited again in the next pass. A record word never makes the sweep drop its item, because a record word and a sweep word of the same cycle both enter the tile's result queue, the record word first. The sweep reads no new item while the result queue is nearly full (``rec_hold``), and the items that it has read still give their words.
 
-A shape that only a template write makes true is therefore reported by the sweep within two passes (224 cycles at 16 entries) of the write, unless a record reports it first, while ``m_result_tready`` is high and no other tile's or status words wait for the output. You should not rely on the order of sweep words against record words.
+A shape that only a template write makes true is therefore reported by the sweep within two passes (224 cycles at 16 entries) of the write, or within three where the record path fires that template on a partner of the item in the cycle of a visit, unless a record reports it first, while ``m_result_tready`` is high and no other tile's or status words wait for the output. You should not rely on the order of sweep words against record words.
 
 Result word
 -----------
@@ -345,7 +345,7 @@ A status read gives eight status words, in counter order, with kind 7.
 
 The top counts every result word (kinds 0 to 4) that leaves ``m_result_tdata``: class counter k by one for each word with class mask bit k set, and counter 7 by one for each overflow bit set. Status words are not counted. The counters are 32 bits wide and wrap. A status read copies all eight counters in the cycle that its beat leaves the top's input register. So when you read while no record is in flight and no word is waiting, the counts are those of every word that you have received. A counter clear (op 4, or op 5 from release 1.1) acts in the same cycle, after any read in the same beat. A cleared counter restarts from the result word taken in that cycle. A counter that the clear does not name counts that word as usual.
 
-Up to two status reads can wait for the output. A read waits from the cycle its beat is taken until its last word is on ``m_result_tdata``. While two are waiting, ``s_fail_tready`` is low, so that no read is ever lost. Status words and result words share the output in an order that the block chooses, but the eight words of one read stay together and in order.
+Up to two status reads can wait for the output. A read waits from the cycle in which its beat is taken through the first cycle in which its last word is on ``m_result_tdata``. While two are waiting, ``s_fail_tready`` is low, so that no read is ever lost. Status words and result words share the output in an order that the block chooses, but the eight words of one read stay together and in order.
 
 Ordering
 --------

@@ -6,7 +6,7 @@ Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. I
 
 The picture is the routed top of run `repair-2` (commit d9a72ff): the eight tiles in two columns, the east column mirrored, the routed spine between them, and the test pins on the west edge in the gaps between the tile rows and the margins below and above the columns.
 
-The design carries the counter clear by mask (op 5 of the configuration word), which clears any chosen shape counters and keeps the others' counts, and a repaired result path. A tile holds six credits for its six-cycle credit loop, so it can send a word in every cycle, and each record of a burst in one tile leaves 11 cycles after its beat. The sweep's word has a queue write port of its own, so a record word never makes the sweep drop an item, and a shape that only a template write makes true is reported within two passes. `m_result_tready` reaches only the output register and a skid register beside it. The bench shows each of these at the ports (runs `latency`, `workload`, `sweep`, `stalls`), and coverage, mutants and the four-state simulation pass on this RTL (commit a758f13).
+The design carries the counter clear by mask (op 5 of the configuration word), which clears any chosen shape counters and keeps the others' counts, and a repaired result path. A tile holds six credits for its six-cycle credit loop, so it can send a word in every cycle, and each record of a burst in one tile leaves 11 cycles after its beat. The sweep's word has a queue write port of its own, so a record word never makes the sweep drop an item, and a shape that only a template write makes true is reported within two passes, or within three where a record fires that template on a partner of the item in the cycle of a sweep visit. `m_result_tready` reaches only the output register and a skid register beside it. The bench shows each of these at the ports (runs `latency`, `workload`, `sweep`, `stalls`), and coverage, mutants and the four-state simulation pass on this RTL (commit a758f13).
 
 Run `repair-2` (recorded in `runs/repair-2.rst`) laid both levels out again from this RTL and signed each off in every mode: `signoff run` gave SIGNOFF PASS on the tile and on the top. The run was not one uninterrupted `make signoff`. A fresh clone with an empty `build/` started it; its top's first ECO round stopped in global routing (GRT-0232), the flow was mended, and `make signoff` was run again in the same clone and build, where make took every tile stage by its content stamps and the top's stages up to detailed routing, and built the top's ECO rounds again. A single `make signoff` of the final commit from an empty `build/` has not been run. The second call ended with `signoff: 19 passed, 0 failed`: both sign-offs, flat timing, the staggered-shift simulation, the floorplan, scan and clock checks, the four-state simulation, `make handoff` (45 files) and `make handoff-check` (18 mode and corner files, 0 problems). The figures of each level's sign-off are recorded in `runs/signoff.csv` by sign-off's record option.
 
@@ -27,7 +27,7 @@ Figures come from run `repair-2`, sign-off's unless marked as the flow's, unless
 | port skew, top | port registers within 55.5 ps of the mean | 35.8 ps at SS over 612 port registers | `repair-2` |
 | throughput | 7.2 G records/s (8 a cycle) | 8.000 records a cycle; 6,000 beats with one tile giving 64 words in every 70 taken in 6,000 cycles | bench run `workload` |
 | threshold to result | 12 cycles | 11 cycles, isolated records and bursts of six in one tile | bench run `latency` |
-| sweep after a template write | two passes, 224 cycles at 16 entries | 64 bins within 103 cycles; a waiting shape within 117 cycles beside one record word a pass and 92 cycles beside a flood of record words | bench run `sweep` |
+| sweep after a template write | two passes, 224 cycles at 16 entries; three where a record fires that template on a partner of the item in the cycle of a visit | 64 bins within 103 cycles; a waiting shape within 117 cycles beside one record word a pass and 92 cycles beside a flood of record words | bench run `sweep` |
 | tile utilization | 57% routed (56% to 57% held by the floorplan check) | 56.9% of a 93.528 x 149.580 um core | `repair-2` |
 | tile outline | die area at most 14,560 um2 | 94.392 x 150.660 um, 14,221 um2 | `repair-2` |
 | top outline | die area at most 148,300 um2 | 224.856 x 645.840 um, 145,221 um2 | `repair-2` |

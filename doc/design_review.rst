@@ -242,7 +242,7 @@ The plan was reviewed twice against the requirements alone, by working concrete 
      - With six merge words a tile, the paths from ``m_result_tready``, which arrives 445 ps into the cycle, through the merge's grant, read pointers, counts and priority mask were long, and the hold buffers that their short branches needed put them 68.4 ps over the cycle at SS in the first layout.
      - high
      - ``m_result_tready`` reaches only the output register and a skid register beside it. The merge pops a word whenever the skid register is empty, and the input counts a status read as waiting until the merge flags its last word in the output register.
-     - sign-off timing of the top in run ``release-1.2``. Bench runs ``stalls`` and ``status``: every word in order under random, burst and held-low ready, and no status read taken while two wait
+     - sign-off timing of the top in run ``repair-2``. Bench runs ``stalls`` and ``status``: every word in order under random, burst and held-low ready, and no status read taken while two wait
 
 Release 1.1
 -----------

@@ -290,9 +290,9 @@ Views
 Open items
 ----------
 
-- The layout of run repair-2 is signed off at both levels in every mode: ``signoff run`` gave SIGNOFF PASS on the tile and on the top, and flat timing met every mode (hold +2.6 ps at FF, from a tile's result register into its row's spine register). The run was made in two ``make signoff`` calls in one clone and build, as the run record says; a single call from an empty ``build/`` has not been run on this layout. The README lists the items that stay open.
+- The layout of run repair-2 is signed off at both levels in every mode: ``signoff run`` gave SIGNOFF PASS on the tile and on the top, and flat timing met every mode (hold +2.6 ps at FF, from a tile's result register into its row's spine register). One ``make signoff`` from a fresh clone with an empty ``build/`` made the layout and every check. The README lists the items that stay open.
 - The top's Liberty model covers func mode only. Time capture and shift with the netlist, parasitics and the mode's constraints.
 - The abstract gives VDD and VSS only as slivers where each rail and strap meets the die edge. The M8 and M9 straps run over the whole die, as the Power section describes, and your bumps connect to them there.
 - ``make handoff`` and ``make handoff-check`` were run in full on the layouts of run repair-2: 45 files, and 18 mode and corner files read back with no problem.
 - Release 1.1 (commit 6c68335) and release 1.0 (commit b47bdc8) were signed off in runs release-1.1 and release-1.0, whose records give their figures. The statement on the shift-mode constraints under Views counts the endpoints of run rebuild, release 1.0's layout.
-- The pin map names the run given by ``HANDOFF_RUN``, whose default is repair-2; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own. Run repair-2's own hand-off was made before that default was set and named its pin map release-1.2; ``runs/repair-2-pins.png`` was drawn from that hand-off's LEF by the same script with the run's name.
+- The pin map names the run given by ``HANDOFF_RUN``, whose default is repair-2; give ``HANDOFF_RUN=NAME`` to ``make handoff`` to name your own. ``runs/repair-2-pins.png`` is the pin map of run repair-2's hand-off.

@@ -228,7 +228,7 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      -
    * - `repair-2 <repair-2.rst>`_
      - tile
-     - d9a72ff
+     - 0c9ffb4
      - the repaired RTL laid out again with clock gates sized for their span, sign-off in every mode (SIGNOFF PASS)
      - +17.9
      - 0.0
@@ -238,7 +238,7 @@ Each row is a run that reached the stated stage. Slacks are at SS (0.63 V, 100 C
      - 7,902
    * - `repair-2 <repair-2.rst>`_
      - top
-     - d9a72ff
+     - 0c9ffb4
      - the repaired RTL laid out again with test pins and chain ends beside their tile pins and ports, sign-off in every mode (SIGNOFF PASS), flat timing met
      - +6.2
      - 0.0

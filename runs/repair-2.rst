@@ -13,7 +13,9 @@ A fresh clone of commit 0e6cdd7 ran ``make signoff SIGNOFF_RECORD=1`` with an em
    eco: 1947 new or resized cells, 30868 nets routed again
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-``make signoff`` then stopped, as it now does when a level's flow fails. The clone was advanced to commit d9a72ff and ``make signoff SIGNOFF_RECORD=1`` was run again in the same clone and build. Make took every tile stage and the top's stages up to the first ECO round's extraction by their content stamps, ran the tile's sign-off and checks again (SIGNOFF PASS, the same figures), and built the top's ECO rounds, final stage, GDS and views, then its sign-off, flat timing, the staggered-shift simulation and the hand-off. A single ``make signoff`` of commit d9a72ff from an empty ``build/`` has not been run.
+``make signoff`` then stopped, as it now does when a level's flow fails. The clone was advanced to commit d9a72ff and ``make signoff SIGNOFF_RECORD=1`` was run again in the same clone and build. Make took every tile stage and the top's stages up to the first ECO round's extraction by their content stamps, ran the tile's sign-off and checks again (SIGNOFF PASS, the same figures), and built the top's ECO rounds, final stage, GDS and views, then its sign-off, flat timing, the staggered-shift simulation and the hand-off.
+
+The layout and every check were then made again by one call. A fresh clone of commit 0c9ffb4, which differs from commit d9a72ff outside documents and records only in the name that the hand-off gives its pin map, ran ``make signoff SIGNOFF_RECORD=1`` with an empty ``build/``, on 8 threads for each flow stage, from 19:55 to 23:38 UTC on 2026-12-23 (3 h 44 min). It ended with ``signoff: 19 passed, 0 failed``. Every figure that this record gives came out the same in the single call: the tile's final slacks, the top's ECO rounds and final slacks, both sign-offs' figures (``runs/signoff.csv`` was written again and did not change), flat timing, and the 45 hand-off files with 18 constraint files read back with 0 problems. The layout pictures of both levels and the hand-off's pin map, drawn from this call's databases and LEF, are byte for byte those below. The figures in this record hold for both.
 
 Changes since run ``repair``
 ----------------------------
@@ -81,7 +83,7 @@ Flat timing of both levels, from sign-off's netlists and parasitics, met every m
 
 The worst hold at FF is the path from tile w3's result register ``res_data[55]`` into the spine's result register of row 3, as in run ``repair``, now at +2.6 ps. The staggered-shift simulation passed on all 70 chains (``70 passed, 0 failed``). The floorplan and scan checks passed on both levels (the top's with chains of 903 to 915 flops, 1.33% apart), as did the clock reports and the four-state simulation.
 
-``make handoff`` wrote 45 files, and ``make handoff-check`` read the 18 mode and corner files back with 0 problems. The second ``make signoff`` call ended with ``signoff: 19 passed, 0 failed``.
+``make handoff`` wrote 45 files, and ``make handoff-check`` read the 18 mode and corner files back with 0 problems. The single ``make signoff`` call ended with ``signoff: 19 passed, 0 failed``.
 
 .. list-table::
    :header-rows: 1
@@ -116,5 +118,4 @@ Each level's sign-off wrote its figures to ``runs/signoff.csv`` (the record opti
 Not covered
 -----------
 
-- A single ``make signoff`` of the final commit from an empty ``build/`` has not been run; this run's history is given above.
 - The run used 8 threads for each flow stage. Another thread count can place and route differently.

@@ -4,11 +4,11 @@ Elver-FPC is the fail-pattern classifier of a memory-tester fail-capture ASIC. I
 
 <img src="runs/repair-2-top.png" width="100" alt="Routed top: eight tiles in two columns with the spine between them">
 
-The picture is the routed top of run `repair-2` (commit d9a72ff): the eight tiles in two columns, the east column mirrored, the routed spine between them, and the test pins on the west edge in the gaps between the tile rows and the margins below and above the columns.
+The picture is the routed top of run `repair-2` (commit 0c9ffb4): the eight tiles in two columns, the east column mirrored, the routed spine between them, and the test pins on the west edge in the gaps between the tile rows and the margins below and above the columns.
 
 The design carries the counter clear by mask (op 5 of the configuration word), which clears any chosen shape counters and keeps the others' counts, and a repaired result path. A tile holds six credits for its six-cycle credit loop, so it can send a word in every cycle, and each record of a burst in one tile leaves 11 cycles after its beat. The sweep's word has a queue write port of its own, so a record word never makes the sweep drop an item, and a shape that only a template write makes true is reported within two passes, or within three where a record fires that template on a partner of the item in the cycle of a sweep visit. `m_result_tready` reaches only the output register and a skid register beside it. The bench shows each of these at the ports (runs `latency`, `workload`, `sweep`, `stalls`), and coverage, mutants and the four-state simulation pass on this RTL (commit a758f13).
 
-Run `repair-2` (recorded in `runs/repair-2.rst`) laid both levels out again from this RTL and signed each off in every mode: `signoff run` gave SIGNOFF PASS on the tile and on the top. The run was not one uninterrupted `make signoff`. A fresh clone with an empty `build/` started it; its top's first ECO round stopped in global routing (GRT-0232), the flow was mended, and `make signoff` was run again in the same clone and build, where make took every tile stage by its content stamps and the top's stages up to detailed routing, and built the top's ECO rounds again. A single `make signoff` of the final commit from an empty `build/` has not been run. The second call ended with `signoff: 19 passed, 0 failed`: both sign-offs, flat timing, the staggered-shift simulation, the floorplan, scan and clock checks, the four-state simulation, `make handoff` (45 files) and `make handoff-check` (18 mode and corner files, 0 problems). The figures of each level's sign-off are recorded in `runs/signoff.csv` by sign-off's record option.
+Run `repair-2` (recorded in `runs/repair-2.rst`) laid both levels out again from this RTL and signed each off in every mode: `signoff run` gave SIGNOFF PASS on the tile and on the top. One `make signoff SIGNOFF_RECORD=1` of commit 0c9ffb4, in a fresh clone with an empty `build/` and 8 threads for each flow stage, built both levels from the RTL to GDS and ended with `signoff: 19 passed, 0 failed` in 3 h 44 min: both sign-offs, flat timing, the staggered-shift simulation, the floorplan, scan and clock checks, the four-state simulation, `make handoff` (45 files) and `make handoff-check` (18 mode and corner files, 0 problems). The figures of each level's sign-off are recorded in `runs/signoff.csv` by sign-off's record option.
 
 Release 1.1 (commit 6c68335) added op 5 as a scripted ECO on release 1.0's routed top, and release 1.0 is commit b47bdc8. Both were signed off, as `runs/release-1.1.rst` and `runs/release-1.0.rst` record.
 
@@ -42,7 +42,6 @@ The figures of the signed-off release 1.1 are in `runs/release-1.1.rst`.
 ## Open items
 
 - Flat timing met every mode with hold of +2.6 ps at FF on the path from a tile's result register into its row's spine register, where the top's own sign-off reads +5.5 ps on the tile's view: little room. The tiles' timing views add the derates' loss to their input checks only, not to their clock-to-output arcs, which may account for the difference; the top's hold margin of 22 ps covers it rather than mending it.
-- A single `make signoff` of the final commit from an empty `build/` has not been run (see above).
 - The tile's static drop on VSS is 0.387% in the fail storm against its share of 0.4%, and its hold at FF is +9.3 ps: both hold with little room.
 - The first top ECO round's hold repair counts on the routed clock of the detailed routing before it, and routing every net again moved hold at FF from +22.0 ps in that round's estimate to +3.7 ps in the flow (+5.5 ps at sign-off).
 - `report_clock_skew` stops the tile's clock tree session on an OpenSTA assertion after the balance, so that stage leaves the report out; `make tile-clock-report` gives the routed skew.
